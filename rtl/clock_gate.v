@@ -1,0 +1,16 @@
+// Integrated clock gate of the ASAP7 library
+module clock_gate (
+    input  clk,
+    input  enable,
+    input  test_enable,
+    output gated_clk
+);
+
+ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+);
+
+endmodule
