@@ -1,0 +1,510 @@
+// Control distribution of the core. The launched word tag (block column, k and
+// the pass settings) moves down a tag pipeline in step with the data, and each
+// stage turns its own base-matrix constants into register copies for the
+// check store, the lanes and the vector memory. Copies are built in one or two
+// register levels, each leaf driving about 20 loads, and are kept apart in
+// synthesis. The core reset tree and the core port gate are here as well.
+module ctrl_fanout (
+    input          clk,
+    input          reset_sync_in,
+    output         port_open,
+    output [3:0]   reset_pass,
+    output         reset_ingress,
+    output         reset_egress,
+
+    input          launch_valid,
+    input  [7:0]   launch_address,
+    input          launch_init,
+    input          launch_bank,
+    input          launch_read_set,
+    input          launch_write_set,
+
+    output [4:0]   group_column,
+    input  [11:0]  group_start,
+    output [4:0]   rotate_column,
+    input  [11:0]  rotate_offset,
+    output [4:0]   inverse_column,
+    input  [15:0]  rotate_inverse,
+    output [4:0]   product_column,
+    input  [15:0]  product_coefficient,
+    output [4:0]   write_column,
+    input  [23:0]  write_shift,
+    input          write_first,
+
+    output         window_valid,
+    output [95:0]  low_zero,
+    output [95:0]  low_one,
+    output [95:0]  high_zero,
+    output [95:0]  high_one,
+    output         prefetch_valid,
+    output [95:0]  rotate_select,
+    output [31:0]  inverse,
+    output [7:0]   prefetch_clear,
+    output [95:0]  write_rotate,
+    output [511:0] write_enable,
+    output [95:0]  first_column,
+    output [127:0] old_bank_zero,
+    output [127:0] old_bank_one,
+    output [63:0]  bank_enable,
+
+    output         read_valid,
+    output         capture_valid,
+    output         stage_valid,
+    output [39:0]  select_ram0,
+    output [39:0]  select_ram1,
+    output [39:0]  select_soft,
+    output [63:0]  coefficient,
+
+    output         vector_read_enable,
+    output         vector_read_set,
+    output [7:0]   vector_read_address,
+    output         vector_write_enable,
+    output         vector_write_set,
+    output [7:0]   vector_write_address,
+    output         ingress_read_enable,
+    output [7:0]   ingress_read_address,
+    output         cw_release
+);
+
+genvar row;
+genvar group;
+genvar copy;
+genvar lane_index;
+genvar offset;
+genvar position;
+
+// reset tree
+// Two register levels below the synchronizer. The port gate opens one cycle
+// after the leaves have left reset and closes one cycle after the synchronizer
+// output rises.
+wire [1:0] reset_level1;
+wire [6:0] reset_leaf;
+reg        port_open_q;
+
+genvar leaf;
+
+generate
+    for (leaf = 0; leaf < 2; leaf = leaf + 1) begin : gen_reset_level1
+        copy_register u_reset_level1 (
+            .clk (clk),
+            .d   (reset_sync_in),
+            .q   (reset_level1[leaf])
+        );
+    end
+    for (leaf = 0; leaf < 7; leaf = leaf + 1) begin : gen_reset_leaf
+        copy_register u_reset_leaf (
+            .clk (clk),
+            .d   (reset_level1[leaf / 4]),
+            .q   (reset_leaf[leaf])
+        );
+    end
+endgenerate
+
+always @(posedge clk) begin
+    port_open_q <= ~(reset_sync_in | reset_level1[1] | reset_leaf[6]);
+end
+
+wire reset_fanout = reset_leaf[6];
+
+assign port_open = port_open_q;
+assign reset_pass = reset_leaf[3:0];
+assign reset_ingress = reset_leaf[4];
+assign reset_egress = reset_leaf[5];
+
+// tag pipeline
+// Stage names give the edge at which the stage loads, counted from the vector
+// memory read edge of the word (ahead3 loads three cycles before it).
+reg       ahead3_valid;
+reg [7:0] ahead3_address;
+reg       ahead3_init;
+reg       ahead3_bank;
+reg       ahead3_read_set;
+reg       ahead3_write_set;
+reg       ahead2_valid;
+reg [7:0] ahead2_address;
+reg       ahead2_init;
+reg       ahead2_bank;
+reg       ahead2_read_set;
+reg       ahead2_write_set;
+reg       ahead1_valid;
+reg [7:0] ahead1_address;
+reg       ahead1_init;
+reg       ahead1_bank;
+reg       ahead1_write_set;
+reg       read_valid_q;
+reg [7:0] read_address;
+reg       read_bank;
+reg       read_write_set;
+reg       capture_valid_q;
+reg [7:0] capture_address;
+reg       capture_bank;
+reg       capture_write_set;
+reg       stage_valid_q;
+reg [7:0] stage_address;
+reg       stage_write_set;
+
+always @(posedge clk) begin
+    if (reset_fanout) begin
+        ahead3_valid <= 1'b0;
+        ahead2_valid <= 1'b0;
+        ahead1_valid <= 1'b0;
+        read_valid_q <= 1'b0;
+        capture_valid_q <= 1'b0;
+        stage_valid_q <= 1'b0;
+    end
+    else begin
+        ahead3_valid <= launch_valid;
+        ahead2_valid <= ahead3_valid;
+        ahead1_valid <= ahead2_valid;
+        read_valid_q <= ahead1_valid;
+        capture_valid_q <= read_valid_q;
+        stage_valid_q <= capture_valid_q;
+    end
+end
+
+always @(posedge clk) begin
+    ahead3_address <= launch_address;
+    ahead3_init <= launch_init;
+    ahead3_bank <= launch_bank;
+    ahead3_read_set <= launch_read_set;
+    ahead3_write_set <= launch_write_set;
+    ahead2_address <= ahead3_address;
+    ahead2_init <= ahead3_init;
+    ahead2_bank <= ahead3_bank;
+    ahead2_read_set <= ahead3_read_set;
+    ahead2_write_set <= ahead3_write_set;
+    ahead1_address <= ahead2_address;
+    ahead1_init <= ahead2_init;
+    ahead1_bank <= ahead2_bank;
+    ahead1_write_set <= ahead2_write_set;
+    read_address <= ahead1_address;
+    read_bank <= ahead1_bank;
+    read_write_set <= ahead1_write_set;
+end
+
+// The capture fields hold the last word of a pass, so the write-side copies
+// built from them keep pointing at that pass's next bank while its
+// syndromes are counted.
+always @(posedge clk) begin
+    if (read_valid_q) begin
+        capture_address <= read_address;
+        capture_bank <= read_bank;
+        capture_write_set <= read_write_set;
+    end
+end
+
+always @(posedge clk) begin
+    stage_address <= capture_address;
+    stage_write_set <= capture_write_set;
+end
+
+// base-matrix lookups
+// The offset and inverse lookups of ahead3 use separate column copies.
+copy_register #(.WIDTH(5)) u_copy_inverse_column (
+    .clk (clk),
+    .d   (launch_address[7:3]),
+    .q   (inverse_column)
+);
+
+assign group_column = launch_address[7:3];
+assign rotate_column = ahead3_address[7:3];
+assign product_column = capture_address[7:3];
+assign write_column = capture_address[7:3];
+
+// window group selects, ready at ahead2 for the window registers
+// Group g0 = (k + s / 8) mod 8 holds the window start and g0 + 1 the rest.
+// Each select line also names the bank, so a line picks one bank of one
+// group. The pass reads the current bank, the one that launch_bank does not
+// name.
+reg  [31:0] window_group_level1;
+wire [7:0]  window_bank_level1;
+
+generate
+    for (row = 0; row < 4; row = row + 1) begin : gen_window_level1
+        wire [2:0] low_group = launch_address[2:0] + group_start[3 * row + 2:3 * row];
+
+        always @(posedge clk) begin
+            window_group_level1[8 * row + 7:8 * row] <= 8'd1 << low_group;
+        end
+
+        copy_register #(.WIDTH(2)) u_copy_window_bank (
+            .clk (clk),
+            .d   ({~launch_bank, launch_bank}),
+            .q   (window_bank_level1[2 * row + 1:2 * row])
+        );
+    end
+endgenerate
+
+wire [95:0] low_zero_copy;
+wire [95:0] low_one_copy;
+wire [95:0] high_zero_copy;
+wire [95:0] high_one_copy;
+
+generate
+    for (row = 0; row < 4; row = row + 1) begin : gen_window_select
+        wire [7:0] low_line = window_group_level1[8 * row + 7:8 * row];
+        wire [7:0] high_line = {low_line[6:0], low_line[7]};
+
+        for (group = 0; group < 8; group = group + 1) begin : gen_group
+            localparam integer BANK = 2 * row;
+            wire [3:0] line = {high_line[group] & window_bank_level1[BANK + 1], high_line[group] & window_bank_level1[BANK],
+                               low_line[group] & window_bank_level1[BANK + 1], low_line[group] & window_bank_level1[BANK]};
+
+            for (copy = 0; copy < 3; copy = copy + 1) begin : gen_copy
+                localparam integer INDEX = 24 * row + 3 * group + copy;
+                copy_register #(.WIDTH(4)) u_copy_window_select (
+                    .clk (clk),
+                    .d   (line),
+                    .q   ({high_one_copy[INDEX], high_zero_copy[INDEX], low_one_copy[INDEX], low_zero_copy[INDEX]})
+                );
+            end
+        end
+    end
+endgenerate
+
+assign window_valid = ahead2_valid;
+assign low_zero = low_zero_copy;
+assign low_one = low_one_copy;
+assign high_zero = high_zero_copy;
+assign high_one = high_one_copy;
+
+// window rotation and h^-1, ready at ahead1 for the prefetch registers
+reg  [31:0] rotate_level1;
+reg  [15:0] inverse_level1;
+wire [95:0] rotate_select_copy;
+wire [31:0] inverse_copy;
+wire [7:0]  prefetch_clear_copy;
+
+generate
+    for (row = 0; row < 4; row = row + 1) begin : gen_rotate_select
+        always @(posedge clk) begin
+            rotate_level1[8 * row + 7:8 * row] <= 8'd1 << rotate_offset[3 * row + 2:3 * row];
+            inverse_level1[4 * row + 3:4 * row] <= rotate_inverse[4 * row + 3:4 * row];
+        end
+
+        for (copy = 0; copy < 3; copy = copy + 1) begin : gen_rotate_copy
+            wire [7:0] lines;
+            copy_register #(.WIDTH(8)) u_copy_rotate (
+                .clk (clk),
+                .d   (rotate_level1[8 * row + 7:8 * row]),
+                .q   (lines)
+            );
+            for (offset = 0; offset < 8; offset = offset + 1) begin : gen_line
+                assign rotate_select_copy[24 * row + 3 * offset + copy] = lines[offset];
+            end
+        end
+
+        for (copy = 0; copy < 2; copy = copy + 1) begin : gen_inverse_copy
+            copy_register #(.WIDTH(4)) u_copy_inverse (
+                .clk (clk),
+                .d   (inverse_level1[4 * row + 3:4 * row]),
+                .q   (inverse_copy[8 * row + 4 * copy + 3:8 * row + 4 * copy])
+            );
+            copy_register u_copy_prefetch_clear (
+                .clk (clk),
+                .d   (ahead2_init),
+                .q   (prefetch_clear_copy[2 * row + copy])
+            );
+        end
+    end
+endgenerate
+
+assign prefetch_valid = ahead1_valid;
+assign rotate_select = rotate_select_copy;
+assign inverse = inverse_copy;
+assign prefetch_clear = prefetch_clear_copy;
+
+// lane word selects, ready at the read edge
+// Each lane has one level-1 copy of its three selects and five leaves, one
+// per 20-bit slice of the lane word.
+wire [2:0]  lane_select = {ahead2_init, ~ahead2_init & ahead2_read_set, ~ahead2_init & ~ahead2_read_set};
+wire [23:0] lane_select_level1;
+wire [39:0] select_ram0_copy;
+wire [39:0] select_ram1_copy;
+wire [39:0] select_soft_copy;
+
+generate
+    for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin : gen_lane_select
+        copy_register #(.WIDTH(3)) u_copy_lane_level1 (
+            .clk (clk),
+            .d   (lane_select),
+            .q   (lane_select_level1[3 * lane_index + 2:3 * lane_index])
+        );
+
+        for (copy = 0; copy < 5; copy = copy + 1) begin : gen_copy
+            localparam integer INDEX = 5 * lane_index + copy;
+            copy_register #(.WIDTH(3)) u_copy_lane_select (
+                .clk (clk),
+                .d   (lane_select_level1[3 * lane_index + 2:3 * lane_index]),
+                .q   ({select_soft_copy[INDEX], select_ram1_copy[INDEX], select_ram0_copy[INDEX]})
+            );
+        end
+    end
+endgenerate
+
+assign read_valid = read_valid_q;
+assign capture_valid = capture_valid_q;
+assign stage_valid = stage_valid_q;
+assign select_ram0 = select_ram0_copy;
+assign select_ram1 = select_ram1_copy;
+assign select_soft = select_soft_copy;
+
+// coefficients for the lane products, one copy per lane pair
+generate
+    for (copy = 0; copy < 4; copy = copy + 1) begin : gen_coefficient
+        copy_register #(.WIDTH(16)) u_copy_coefficient (
+            .clk (clk),
+            .d   (product_coefficient),
+            .q   (coefficient[16 * copy + 15:16 * copy])
+        );
+    end
+endgenerate
+
+// write side, ready at the lane result edge for the read-modify-write
+// Position q >= s mod 8 of the window lies in group g0, the rest in g0 + 1.
+reg  [31:0]  write_rotate_level1;
+reg  [31:0]  write_group_level1;
+reg  [31:0]  write_position_level1;
+wire [7:0]   write_first_level1;
+wire [15:0]  write_bank_level1;
+wire [3:0]   write_valid_level1;
+wire [95:0]  write_rotate_copy;
+wire [511:0] write_enable_q;
+wire [95:0]  first_column_copy;
+wire [127:0] old_bank_zero_copy;
+wire [127:0] old_bank_one_copy;
+reg  [63:0]  bank_enable_q;
+
+generate
+    for (row = 0; row < 4; row = row + 1) begin : gen_write_select
+        wire [2:0] offset_value = write_shift[6 * row + 2:6 * row];
+        wire [2:0] low_group = capture_address[2:0] + write_shift[6 * row + 5:6 * row + 3];
+        wire [7:0] offset_onehot = 8'd1 << offset_value;
+
+        always @(posedge clk) begin
+            write_rotate_level1[8 * row + 7:8 * row] <= offset_onehot;
+            write_group_level1[8 * row + 7:8 * row] <= 8'd1 << low_group;
+            write_position_level1[8 * row + 7:8 * row] <= ~(offset_onehot - 8'd1);
+        end
+
+        for (copy = 0; copy < 2; copy = copy + 1) begin : gen_first_level1
+            copy_register u_copy_first_level1 (
+                .clk (clk),
+                .d   (write_first),
+                .q   (write_first_level1[2 * row + copy])
+            );
+        end
+
+        for (copy = 0; copy < 4; copy = copy + 1) begin : gen_bank_level1
+            copy_register u_copy_bank_level1 (
+                .clk (clk),
+                .d   (capture_bank),
+                .q   (write_bank_level1[4 * row + copy])
+            );
+        end
+
+        copy_register u_copy_valid_level1 (
+            .clk (clk),
+            .d   (capture_valid_q),
+            .q   (write_valid_level1[row])
+        );
+
+        for (copy = 0; copy < 3; copy = copy + 1) begin : gen_rotate_copy
+            wire [7:0] lines;
+            copy_register #(.WIDTH(8)) u_copy_write_rotate (
+                .clk (clk),
+                .d   (write_rotate_level1[8 * row + 7:8 * row]),
+                .q   (lines)
+            );
+            for (offset = 0; offset < 8; offset = offset + 1) begin : gen_line
+                assign write_rotate_copy[24 * row + 3 * offset + copy] = lines[offset];
+            end
+        end
+
+        for (group = 0; group < 8; group = group + 1) begin : gen_group
+            localparam integer LINE = 8 * row + group;
+            localparam integer HIGH = 8 * row + (group + 7) % 8;
+            localparam integer BANK = 4 * row + group / 2;
+            wire hit = write_valid_level1[row] & (write_group_level1[LINE] | write_group_level1[HIGH]);
+
+            always @(posedge clk) begin
+                bank_enable_q[2 * LINE] <= hit & ~write_bank_level1[BANK];
+                bank_enable_q[2 * LINE + 1] <= hit & write_bank_level1[BANK];
+            end
+
+            // one enable for the syndrome and one for the weight of each check
+            for (position = 0; position < 8; position = position + 1) begin : gen_check
+                localparam integer CHECK = 128 * row + 16 * group + 2 * position;
+                wire enable = (write_group_level1[LINE] & write_position_level1[8 * row + position])
+                            | (write_group_level1[HIGH] & ~write_position_level1[8 * row + position]);
+                copy_register u_copy_syndrome_enable (
+                    .clk (clk),
+                    .d   (enable),
+                    .q   (write_enable_q[CHECK])
+                );
+                copy_register u_copy_weight_enable (
+                    .clk (clk),
+                    .d   (enable),
+                    .q   (write_enable_q[CHECK + 1])
+                );
+            end
+
+            for (copy = 0; copy < 3; copy = copy + 1) begin : gen_copy
+                localparam integer INDEX = 24 * row + 3 * group + copy;
+                copy_register u_copy_first_column (
+                    .clk (clk),
+                    .d   (write_first_level1[2 * row + group / 4]),
+                    .q   (first_column_copy[INDEX])
+                );
+            end
+
+            for (copy = 0; copy < 4; copy = copy + 1) begin : gen_bank_copy
+                localparam integer INDEX = 32 * row + 4 * group + copy;
+                copy_register #(.WIDTH(2)) u_copy_old_bank (
+                    .clk (clk),
+                    .d   ({write_bank_level1[BANK], ~write_bank_level1[BANK]}),
+                    .q   ({old_bank_one_copy[INDEX], old_bank_zero_copy[INDEX]})
+                );
+            end
+        end
+    end
+endgenerate
+
+assign write_rotate = write_rotate_copy;
+assign write_enable = write_enable_q;
+assign first_column = first_column_copy;
+assign old_bank_zero = old_bank_zero_copy;
+assign old_bank_one = old_bank_one_copy;
+assign bank_enable = bank_enable_q;
+
+// vector memory and soft-read buffer requests
+reg       ingress_read_enable_q;
+reg [7:0] ingress_read_address_q;
+reg       cw_release_q;
+
+always @(posedge clk) begin
+    if (reset_fanout) begin
+        ingress_read_enable_q <= 1'b0;
+        cw_release_q <= 1'b0;
+    end
+    else begin
+        ingress_read_enable_q <= ahead2_valid & ahead2_init;
+        cw_release_q <= ahead1_valid & ahead1_init & (ahead1_address == 8'd255);
+    end
+end
+
+always @(posedge clk) begin
+    ingress_read_address_q <= ahead2_address;
+end
+
+assign vector_read_enable = ahead2_valid & ~ahead2_init;
+assign vector_read_set = ahead2_read_set;
+assign vector_read_address = ahead2_address;
+assign vector_write_enable = stage_valid_q;
+assign vector_write_set = stage_write_set;
+assign vector_write_address = stage_address;
+assign ingress_read_enable = ingress_read_enable_q;
+assign ingress_read_address = ingress_read_address_q;
+assign cw_release = cw_release_q;
+
+endmodule

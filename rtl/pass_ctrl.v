@@ -1,0 +1,208 @@
+// Pass sequencing. A codeword starts with an initialization pass when a soft
+// codeword is buffered and its vector set is free, followed by update passes
+// until every syndrome is zero or the iteration limit is reached. Each pass
+// launches addresses 0 to 255, waits until the last lane result has reached the
+// check store and its syndromes have been tested, then swaps banks and sets.
+// The result goes to the egress with its status, and the counters and last
+// status are kept here for the AXI registers.
+module pass_ctrl (
+    input          clk,
+    input  [3:0]   reset,
+    input          cw_ready,
+    input  [1:0]   set_busy,
+    input  [3:0]   iteration_limit,
+    input          syndrome_zero,
+    input  [8:0]   unsatisfied,
+    output         launch_valid,
+    output [7:0]   launch_address,
+    output         launch_init,
+    output         launch_bank,
+    output         launch_read_set,
+    output         launch_write_set,
+    output         result_valid,
+    output         result_set,
+    output [13:0]  result_status,
+    output         stat_busy,
+    output [3:0]   stat_passes,
+    output         stat_satisfied,
+    output [8:0]   stat_unsatisfied,
+    output [15:0]  count_finished,
+    output [15:0]  count_failed
+);
+
+localparam [1:0] IDLE = 2'd0;
+localparam [1:0] LAUNCH = 2'd1;
+localparam [1:0] DRAIN = 2'd2;
+localparam [1:0] HOLD = 2'd3;
+
+// The syndrome test of a pass is valid nine cycles after the state leaves
+// LAUNCH: four cycles to the read edge of the last word, four more to its
+// read-modify-write, and two count stages, less the cycle of the last launch.
+localparam [3:0] DECISION = 4'd9;
+
+reg  [1:0] state;
+reg        launch_valid_q;
+reg  [7:0] address;
+reg        init;
+reg        bank;
+reg        read_set;
+reg        write_set;
+reg  [3:0] passes;
+reg  [3:0] limit;
+reg  [3:0] drain;
+reg        finishing;
+reg        busy;
+
+// end-of-pass decision
+wire [3:0] passes_done = init ? passes : passes + 4'd1;
+wire       decide = (state == DRAIN) & (drain == DECISION);
+wire       codeword_done = syndrome_zero | (passes_done == limit);
+wire       next_init_set = ~write_set;
+wire       start_init = cw_ready & ~set_busy[next_init_set];
+wire       last_address = launch_valid_q & (address == 8'd255);
+
+reg  [1:0] state_next;
+
+always @(*) begin
+    state_next = state;
+    case (state)
+        IDLE:
+            if (start_init)
+                state_next = LAUNCH;
+        LAUNCH:
+            if (last_address)
+                state_next = DRAIN;
+        DRAIN:
+            if (decide & codeword_done)
+                state_next = start_init ? LAUNCH : IDLE;
+            else if (decide)
+                state_next = set_busy[read_set] ? HOLD : LAUNCH;
+        HOLD:
+            if (~set_busy[write_set])
+                state_next = LAUNCH;
+    endcase
+end
+
+// A new pass starts from IDLE or DRAIN with an initialization pass, or from
+// DRAIN or HOLD with an update pass. After an update decision the next write
+// set is the current read set, hence set_busy[read_set] above.
+wire begin_init = ((state == IDLE) | (decide & codeword_done)) & start_init;
+wire begin_update = (decide & ~codeword_done & ~set_busy[read_set]) | ((state == HOLD) & ~set_busy[write_set]);
+
+always @(posedge clk) begin
+    if (reset[0]) begin
+        state <= IDLE;
+        launch_valid_q <= 1'b0;
+        bank <= 1'b0;
+        write_set <= 1'b1;
+        busy <= 1'b0;
+    end
+    else begin
+        state <= state_next;
+        launch_valid_q <= state_next == LAUNCH;
+        if (decide)
+            bank <= ~bank;
+        if (begin_init)
+            write_set <= next_init_set;
+        else if (decide & ~codeword_done)
+            write_set <= read_set;
+        busy <= state_next != IDLE;
+    end
+end
+
+always @(posedge clk) begin
+    if (begin_init | begin_update)
+        address <= 8'd0;
+    else if (launch_valid_q)
+        address <= address + 8'd1;
+end
+
+always @(posedge clk) begin
+    if (begin_init) begin
+        init <= 1'b1;
+        read_set <= write_set;
+        passes <= 4'd0;
+        limit <= iteration_limit;
+    end
+    else if (decide & ~codeword_done) begin
+        init <= 1'b0;
+        read_set <= write_set;
+        passes <= passes_done;
+    end
+end
+
+always @(posedge clk) begin
+    if (state != DRAIN)
+        drain <= 4'd0;
+    else
+        drain <= drain + 4'd1;
+end
+
+// result and status
+// The total count lags the zero test by one cycle, so the result is built in
+// the cycle after the decision.
+reg        result_valid_q;
+reg        result_set_q;
+reg [3:0]  final_passes;
+reg        final_satisfied;
+reg [13:0] status_q;
+reg [15:0] finished_q;
+reg [15:0] failed_q;
+
+always @(posedge clk) begin
+    if (decide & codeword_done) begin
+        result_set_q <= write_set;
+        final_passes <= passes_done;
+        final_satisfied <= syndrome_zero;
+    end
+end
+
+always @(posedge clk) begin
+    if (reset[0]) begin
+        finishing <= 1'b0;
+        result_valid_q <= 1'b0;
+    end
+    else begin
+        finishing <= decide & codeword_done;
+        result_valid_q <= finishing;
+    end
+end
+
+always @(posedge clk) begin
+    if (reset[1])
+        status_q <= 14'd0;
+    else if (finishing)
+        status_q <= {unsatisfied, final_satisfied, final_passes};
+end
+
+always @(posedge clk) begin
+    if (reset[2])
+        finished_q <= 16'd0;
+    else if (finishing)
+        finished_q <= finished_q + 16'd1;
+end
+
+always @(posedge clk) begin
+    if (reset[3])
+        failed_q <= 16'd0;
+    else if (finishing & ~final_satisfied)
+        failed_q <= failed_q + 16'd1;
+end
+
+assign launch_valid = launch_valid_q;
+assign launch_address = address;
+assign launch_init = init;
+assign launch_bank = bank;
+assign launch_read_set = read_set;
+assign launch_write_set = write_set;
+assign result_valid = result_valid_q;
+assign result_set = result_set_q;
+assign result_status = status_q;
+assign stat_busy = busy;
+assign stat_passes = status_q[3:0];
+assign stat_satisfied = status_q[4];
+assign stat_unsatisfied = status_q[13:5];
+assign count_finished = finished_q;
+assign count_failed = failed_q;
+
+endmodule
