@@ -125,24 +125,39 @@ always @(posedge clk) begin
         out_valid <= skid0_valid | fetch_valid;
 end
 
-always @(posedge clk) begin
-    if (advance & skid0_valid) begin
-        out_data <= skid0_data;
-        out_status <= skid0_status;
-    end
-    else if (advance) begin
-        out_data <= rd_data;
-        out_status <= fetch_status;
-    end
-end
+wire skid0_valid_next = rst ? 1'b0 : advance ? skid1_valid | (skid0_valid & fetch_valid) : skid0_valid | fetch_valid;
 
 always @(posedge clk) begin
-    if (rst)
-        skid0_valid <= 1'b0;
-    else if (advance)
-        skid0_valid <= skid1_valid | (skid0_valid & fetch_valid);
-    else
-        skid0_valid <= skid0_valid | fetch_valid;
+    skid0_valid <= skid0_valid_next;
+end
+
+// output select copies
+// The output register's select would load skid0_valid with 48 mux inputs, so
+// three copies of it drive 16 bits each.
+wire [2:0]  skid0_select;
+wire [47:0] skid0_beat = {skid0_status, skid0_data};
+wire [47:0] fetch_beat = {fetch_status, rd_data};
+reg  [47:0] out_beat;
+
+genvar group;
+generate
+    for (group = 0; group < 3; group = group + 1) begin : gen_out_group
+        copy_register u_copy_skid0_select (
+            .clk (clk),
+            .d   (skid0_valid_next),
+            .q   (skid0_select[group])
+        );
+
+        always @(posedge clk) begin
+            if (advance)
+                out_beat[16*group+15:16*group] <= skid0_select[group] ? skid0_beat[16*group+15:16*group] : fetch_beat[16*group+15:16*group];
+        end
+    end
+endgenerate
+
+always @(*) begin
+    out_data = out_beat[31:0];
+    out_status = out_beat[47:32];
 end
 
 always @(posedge clk) begin
@@ -174,7 +189,8 @@ end
 
 assign dec_valid = out_valid & port_open;
 assign dec_data = out_data;
-assign dec_status = out_status;
+// Status reads zero between beats, so no control output is unknown after reset.
+assign dec_status = out_status & {16{out_valid}};
 assign result_waiting = head_valid | fetch_valid | out_valid;
 
 endmodule

@@ -35,10 +35,15 @@ localparam [1:0] LAUNCH = 2'd1;
 localparam [1:0] DRAIN = 2'd2;
 localparam [1:0] HOLD = 2'd3;
 
+// Update latency, macro read to the write of the updated word. The lane
+// results reach the check-store read-modify-write in the same cycle count.
+localparam integer UPDATE_LATENCY = 4;
+
 // The syndrome test of a pass is valid nine cycles after the state leaves
-// LAUNCH: four cycles to the read edge of the last word, four more to its
-// read-modify-write, and two count stages, less the cycle of the last launch.
-localparam [3:0] DECISION = 4'd9;
+// LAUNCH: four cycles to the read edge of the last word, the update latency to
+// its read-modify-write, and two count stages, less the cycle of the last launch.
+localparam integer DECISION = 4 + UPDATE_LATENCY + 2 - 1;
+localparam [3:0] DECISION_COUNT = DECISION[3:0];
 
 reg  [1:0] state;
 reg        launch_valid_q;
@@ -55,7 +60,7 @@ reg        busy;
 
 // end-of-pass decision
 wire [3:0] passes_done = init ? passes : passes + 4'd1;
-wire       decide = (state == DRAIN) & (drain == DECISION);
+wire       decide = (state == DRAIN) & (drain == DECISION_COUNT);
 wire       codeword_done = syndrome_zero | (passes_done == limit);
 wire       next_init_set = ~write_set;
 wire       start_init = cw_ready & ~set_busy[next_init_set];

@@ -147,14 +147,25 @@ sram_256x128 u_buffer1 (
 );
 
 // read data
-reg read_select;
+// The select follows read_buffer every cycle, which equals its value at the
+// read, and five copies keep each under 20 mux loads.
+wire [4:0] read_select;
 
-always @(posedge clk) begin
-    if (rd_en)
-        read_select <= read_buffer;
-end
+genvar bit_index;
+genvar copy;
+generate
+    for (copy = 0; copy < 5; copy = copy + 1) begin : gen_read_select
+        copy_register u_copy_read_select (
+            .clk (clk),
+            .d   (read_buffer),
+            .q   (read_select[copy])
+        );
+    end
 
-assign rd_data = read_select ? buffer1_word[95:0] : buffer0_word[95:0];
+    for (bit_index = 0; bit_index < 96; bit_index = bit_index + 1) begin : gen_read_data
+        assign rd_data[bit_index] = read_select[bit_index / 20] ? buffer1_word[bit_index] : buffer0_word[bit_index];
+    end
+endgenerate
 assign framing_count = framing_errors;
 
 endmodule
