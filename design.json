@@ -3,6 +3,7 @@
   "files": [
     "rtl/reset_sync.v",
     "rtl/clock_gate.v",
+    "rtl/copy_register.v",
     "rtl/sram_256x256.v",
     "rtl/sram_256x128.v",
     "rtl/base_matrix.v",
@@ -19,11 +20,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "axi_clk", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_ldpc_decoder",
     "files": [
@@ -34,7 +53,9 @@
       "tb/tb_ldpc_decoder.v"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -50,9 +71,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ldpc_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_codeword_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_codeword_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,51 @@
+# Implementation of ldpc_decoder with OpenROAD-flow-scripts
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(CURDIR)/build/flow
+RESULTS   := $(WORK_HOME)/results/asap7/ldpc_decoder/base
+LOGS      := $(WORK_HOME)/logs/asap7/ldpc_decoder/base
+
+# The platform overwrites DONT_USE_CELLS from its own config, so the list is
+# given on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=8 \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: synth floorplan place ci-flow cts route final gds clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+gds:
+	$(ORFS) gds
+
+# Through global placement, then the checks that must stop a landing
+ci-flow:
+	$(ORFS) 3_3_place_gp
+	rm -f $(RESULTS)/ci_check.status
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check
+	@test "$$(cat $(RESULTS)/ci_check.status 2>/dev/null)" = pass || \
+	  { echo "ci-flow: checks failed, see $(LOGS)/ci_check.log"; exit 1; }
+	@echo "ci-flow: checks passed"
+
+clean-flow:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,24 @@
+# Layout picture of one stage: IMAGE_ODB in, IMAGE_PNG out
+read_db $::env(IMAGE_ODB)
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Signal" visible false
+if {![info exists ::env(IMAGE_POWER)]} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
+if {[info exists ::env(IMAGE_LAYERS)]} {
+  gui::set_display_controls "Layers/*" visible false
+  foreach layer $::env(IMAGE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+}
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+save_image -width 1600 -area [list 0 0 [ord::dbu_to_microns [[[ord::get_db_block] getBBox] xMax]] $height] $::env(IMAGE_PNG)

@@ -1,0 +1,4 @@
+run,netlist,stage,wns_ss_ps,tns_ss_ps,wns_ff_ps,tns_ff_ps,worst_hold_ps,overflow,drc,cells,area_um2,util_pct,slvt_pct,note
+r01,first synthesis (65012 instances),detailed placement,-650.6,-967254.6,-99.6,-24898.9,-14.2,0,not routed,63613,9020,49.4,12.4,scan_en had no input delay; functional WNS SS -14.3
+r02,first synthesis (65012 instances),detailed placement,-738.3,-858745.2,-169.9,-32368.1,-14.0,0,not routed,63609,9020,49.4,12.4,scan_en timed but strung on one buffer chain; functional WNS SS -56.2
+r03,second synthesis (68022 instances),detailed placement,-12.0,-78.7,176.7,0.0,-13.7,0,not routed,67287,9739,50.5,15.8,own scan enable tree; ci-flow passed
