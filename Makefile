@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(CURDIR)/build/flow
+NUM_CORES ?= 8
 RESULTS   := $(WORK_HOME)/results/asap7/ldpc_decoder/base
 LOGS      := $(WORK_HOME)/logs/asap7/ldpc_decoder/base
 
@@ -12,7 +13,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
-	NUM_CORES=8 \
+	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: synth floorplan place ci-flow cts route final gds clean-flow
@@ -49,3 +50,44 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# Tests and the landing checks
+#
+# ci runs every step even when one fails, then prints one summary line.
+SIGNOFF_CONFIG := signoff/ldpc_decoder.toml
+PLACED_GP      := $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: test test-model test-rtl test-unit test-fourstate ci ci-checks signoff vectors
+
+test: test-model test-rtl test-unit test-fourstate
+
+test-model:
+	python3 tests/test_model.py
+
+test-rtl:
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/ci/rtl
+
+test-unit:
+	tests/unit/run.sh
+
+test-fourstate:
+	tests/fourstate/run.sh
+
+ci-checks:
+	python3 signoff/scripts/floorplan_check.py $(PLACED_GP)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_GP) --out build/ci/early
+
+vectors:
+	python3 model/gen_vectors.py
+
+CI_STEPS := test-model test-rtl test-unit test-fourstate ci-flow ci-checks
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -64,9 +64,11 @@
       "+test=limits",
       "+test=saturation",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=framing",
       "+test=axi",
-      "+test=resets +seed=1"
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

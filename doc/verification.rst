@@ -1,0 +1,224 @@
+Verification
+============
+
+The top-level testbench ``tb_ldpc_decoder`` drives ``ldpc_decoder`` through its
+ports only, as the interface document (Interface of the LDPC decoder) describes
+them, and checks every decoded beat bit-exact against the reference model's
+vectors in ``tests/cases``. It was written from that document and from the
+block specification, without the RTL. Each run ends with ``BENCH PASS`` only if
+every beat matched, every expected codeword came out, every register read
+returned its expected value and no protocol or reset-timing check failed.
+Otherwise the run prints ``BENCH FAIL`` with the error count, after the counts
+of codewords, beats, register accesses and resets.
+
+Testbench
+---------
+
+The bench is split into one module per file in ``tb/``:
+
+============================ ===============================================================
+Module                       Job
+============================ ===============================================================
+``tb_ldpc_decoder``          Clocks, resets, watchdog, the tests and the final verdict
+``tb_stream_source``         Soft-read beat queue, random ``sr_valid`` gaps, restart after a reset
+``tb_stream_sink``           Decoded-stream checker, random or held ``dec_ready``, first-beat times
+``tb_axi_master``            AXI4-Lite accesses with channel offsets and response back-pressure,
+                             and the AXI protocol monitor
+``tb_reset_monitor``         Port gate timing of one reset domain (instantiated for both)
+============================ ===============================================================
+
+``clk`` takes its period from ``+period_ns`` (943 ps by default), and
+``axi_clk`` toggles on every rising edge of ``clk``, so it runs at twice the
+period with its rising edges aligned to every other ``clk`` edge. Inputs change
+a quarter period after the rising edge, and the bench samples outputs on the
+edge itself. Reset pins change between 7% and 45% of a ``clk`` period after a
+rising edge of ``clk``, so never on an edge. Where an access must follow in
+the first cycle after a reset, the release comes before the drive point of that
+cycle. Every reset in the bench lasts exactly its minimum of 4 cycles of its
+own clock.
+
+The source also checks ``sr_ready`` in every run without resets or framing
+errors. Once a codeword has started, the buffer it fills is free, so only its
+beat 0 and beat 255 may wait for ``sr_ready`` (the interface document lets
+``sr_ready`` drop for a cycle around beat 255 while the other buffer is held).
+
+The sink keeps a queue of expected codewords. A codeword may carry two
+acceptable results, and a beat passes if it matches a result that every
+earlier beat of the codeword also matched. While ``dec_valid`` is high and
+``dec_ready`` low, the sink also checks that the beat holds until it is taken.
+The AXI monitor checks that B and R hold while stalled, that no response comes
+without an accepted request and that no handshake output or valid response is
+unknown. The reset monitor counts edges of the domain's clock from e0 (the
+first edge that samples the reset pin low) and requires every handshake output
+to be low in the values sampled at e3 up to and including f4, which is the
+window in which the interface document keeps the port gate closed.
+
+A core reset loses everything in flight, so the bench empties the sink's queue
+when it releases ``rst_n`` and expects STATUS, COUNTS and FRAMING to count from
+zero again.
+
+Runs
+----
+
+The runs are named by their plusargs. ``signoff`` adds ``+period_ns`` to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Run
+     - What it does and checks
+     - Rule or review case
+   * - ``+test=workload``
+     - The 8 workload codewords back to back at the reset limit of 8, with no
+       source gaps and an always-ready sink. Prints ``FIGURE codeword_cycles``
+       as the longest interval between the first beats of consecutive
+       codewords (7 intervals, the start-up of the first left out) and fails
+       above 2,654 cycles. Its activity is the one for power.
+     - Decode rate, specification section Targets
+   * - ``+test=early``
+     - The early case (0, 1, 2, 3, 4 and 6 update passes), status included.
+     - Stopping rule
+   * - ``+test=limits``
+     - Limit 1 written as 1 and as 0, and limit 15, each written before the
+       codewords are sent. Then a limit written while a codeword decodes: the
+       codeword keeps 15, the next one (already arriving) may take either, and
+       the one sent after the write response takes 1.
+     - Iteration limit (interface, Registers)
+   * - ``+test=saturation``
+     - The saturation and ties cases.
+     - Saturation at 63, ties to the lower value
+   * - ``+test=backpressure +seed=N``
+     - The early and framing cases with random ``sr_valid`` gaps and
+       ``dec_ready`` that changes between always, 90%, 50%, 10% and never
+       every few hundred cycles. Then three clean codewords with ``dec_ready``
+       held low for 600 cycles from beat 3 of the first, and STATUS bit 1
+       read during the stall.
+     - Review case R1
+   * - ``+test=framing``
+     - ``sr_last`` on beat 100, no ``sr_last`` on beat 255 (it comes 20 beats
+       later), then a core reset while beat 100 of a codeword is on the port,
+       after which the source sends the rest of it. The good codewords before
+       and the two after the reset decode bit-exact, and FRAMING reads 2 before
+       the reset and 1 after it.
+     - Review case R4, interface section Framing
+   * - ``+test=axi``
+     - Reset values and ID, address bits 1:0 ignored, SLVERR and zero data
+       from 0x14 upward, ignored writes to the read-only registers, CONTROL
+       byte strobes (a written 0 reads 1, other bits 0), AW before W, W before
+       AW and both together, held AW or W of other and unmapped addresses, B
+       and R back-pressure, a read and a write of CONTROL started together at
+       five offsets (the read returns the old value if its AR handshake is no
+       later than the last write handshake and the new one otherwise, and the
+       same cycle must occur at least once), STATUS busy and result-waiting
+       bits, and STATUS and COUNTS after codewords.
+     - Registers and Handshakes (interface)
+   * - ``+test=resets +seed=N``
+     - A core reset with a beat waiting on both streams, an AXI reset with a
+       B and an R response both pending while a codeword decodes at limit 1, both
+       resets together in mid-traffic, and each reset at 8 successive
+       ``clk`` offsets into a CONTROL write followed by a codeword whose result
+       depends on the limit the core took. An AXI reset also comes with AR,
+       AW and W presented from e1 on and held through it, which the slave
+       must not take before f5. After every reset a new codeword
+       decodes bit-exact. The first access after each reset is driven in the
+       cycle the reset ends and must be taken at f5 with the right data.
+       CONTROL returns to 8 after an AXI reset and keeps its value through a
+       core reset. The seed sets where in the traffic each reset lands.
+     - Review case R6, interface section Resets
+
+The set used for sign-off is ``workload``, ``early``, ``limits``,
+``saturation``, ``backpressure`` with seeds 1 and 2, ``framing``, ``axi`` and
+``resets`` with seeds 1 and 2. All ten took 5.7 s of simulation together
+under ``signoff`` on the RTL.
+
+The case vectors hold only one clean codeword, so the bench makes more from
+satisfied model results: every read of a symbol gets the sign of its bit at
+magnitude 3, and the expected result is the same symbols with zero passes and
+every check satisfied. The bench first applies this to the model's own clean
+codeword (early case, codeword 0) and fails if the soft reads or the result
+differ from the model's.
+
+Unit benches
+------------
+
+These look inside the design by hierarchical name and are built with Verilator
+by ``tests/unit/run.sh``, which exits non-zero if either fails. They reuse the
+bench's source and sink and take well under a second each to run.
+
+``tb_update_latency``
+  Decodes one workload codeword (8 update passes) and, for every write to a
+  vector macro, finds the last read of the same address in the other macro of
+  its pair (pins of ``gen_pair[m].u_vec_pair.u_ram<s>.u_macro``). A write
+  without a read of its address in the last 300 cycles belongs to the
+  initialization pass and is not counted. It fails if the longest latency is
+  above 11 cycles or if fewer than 8 x 256 x 4 update writes were seen. The
+  current RTL gives 4 cycles on every word.
+
+``tb_check_trace``
+  Decodes the two codewords of the passes case and requires each block of
+  ``trace_syn.hex`` and ``trace_wt.hex`` (the next syndromes and weights
+  after every pass, initialization pass first) to appear in one of the two
+  check banks within a pass time of the previous one. The banks are read from
+  ``bank0_group`` and ``bank1_group`` in ``check_row``. Matching either bank
+  keeps the test independent of the bank that each pass writes.
+
+Four-state run
+--------------
+
+``tests/fourstate/run.sh`` builds the RTL with Icarus and the macro and clock
+gate models, starts from power-up with every register unknown and the reset
+pins unknown, applies both resets for their minimum of 4 cycles, then each
+alone, with AXI and soft-read traffic between them. From f5 of each reset it
+requires ``sr_ready``, ``dec_valid``, ``dec_status`` and the AXI ready and
+valid outputs to be known, and the B and R responses to be known whenever their
+valid is high. It sends only 8 soft-read beats, so ``dec_valid`` stays low and
+the decoded data is not judged. It exits non-zero on any unknown value.
+
+Seen failing
+------------
+
+Every check was made to fail once on a bad input:
+
+=============================================== ==========================================================
+Bad input                                       Run and failure
+=============================================== ==========================================================
+One bit flipped in a workload ``decoded.hex``   ``workload``: mismatch at codeword 3 beat 77
+One bit flipped in early ``soft.hex`` beat 5    ``backpressure``: clean reads differ from the model's
+Ties case folder removed                        ``saturation``: no vectors in case ties
+Unknown ``+test`` name                          run fails with the name
+CONTROL reset value 7                           ``axi``, ``resets``: reads of 7
+Written 0 stored as 0                           ``limits``, ``axi``
+Initialization pass not held off a busy set     ``backpressure``: clean codeword overwritten from beat 6
+Limit read live instead of sampled              ``limits``, ``resets``: mismatch of the codeword that keeps its limit
+One extra update pass                           ``workload``: mismatch and interval 2,660 above 2,654
+Framing errors not counted                      ``framing``: FRAMING 0
+Missing ``sr_last`` not starting a drop         ``framing``: FRAMING 3
+Egress ignoring ``dec_ready``                   ``backpressure``: beat changed while stalled, then watchdog
+``sr_ready`` low while the other buffer waits   ``workload``, ``backpressure``: beat 1 waiting
+``s_axi_wready`` not gated by the port gate      ``resets``: ready high at f0 after the held access
+Core port gate opening at f3                    ``resets``, ``framing``: outputs high at f4
+Core port gate closing at e3                    ``resets``: outputs high at e3
+AXI port gate closing at e3                     ``resets``: outputs high at e3
+Held AW of an unmapped address taken as mapped  ``axi``: OKAY for an unmapped write
+STATUS bit 1 stuck at 0                         ``axi``, ``backpressure``
+Counters kept through a core reset              ``resets``, ``framing``
+Read of CONTROL bypassing a same-cycle write    ``axi``: new value returned
+B or R valid dropped without ready              ``axi``: response withdrawn while stalled
+B valid raised on the W handshake alone         ``axi``: response without an accepted write
+One trace bit flipped                           ``tb_check_trace``: pass block 3 never matched
+Latency limit lowered to 3 in a scratch copy    ``tb_update_latency``: 4 cycles, limit 3
+Reset of the B valid register removed           four-state run: ``s_axi_bvalid`` unknown
+=============================================== ==========================================================
+
+The RTL changes were made one at a time in scratch copies of the design.
+
+Gaps
+----
+
+Verilator simulates two states, so the bench's checks for unknown outputs only
+act in four-state runs (Icarus, and netlist runs from ``signoff``). The limit
+change in ``limits`` can take either result for the codeword that is arriving
+while the write completes, but the case vectors give no codeword with results
+at both limits 1 and 15, so that codeword converges after 1 pass and both
+results are the same. The 16-bit wrap of COUNTS and FRAMING is not reached.
