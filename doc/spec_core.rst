@@ -143,7 +143,7 @@ line per group and bank, so a line drives one AND term per bit. The last check
 of the second group is never used and is not fetched. At the edge before the
 read the window is rotated by s mod 8 onto the lanes, S is multiplied by
 h^-1 and the results are registered with the weights. The weights are kept in
-two copies because each goes to 16 entries of a lane.
+four copies because each goes to 16 entries of a lane.
 
 Lane results travel as h * z' for each row and the top entry divided by 8.
 The check store rotates them by s mod 8, so check j takes position j mod 8,
@@ -169,48 +169,72 @@ Every widely used control value reaches its loads through register copies
 built in ``ctrl_fanout``. A copy is a ``copy_register`` instance, which
 synthesis keeps as its own hierarchy so that copies with the same input are
 not merged. Copies load every cycle from the tag pipeline, so each is ready at
-the edge its stage needs it. A load is one cell input pin, and the loads
-column gives the largest count of any copy of the group in a mapping of the
-RTL onto ASAP7 cells with yosys and abc, before placement.
+the edge its stage needs it. The capture address copies and the product
+column copies are the exception. They load under the capture enable, like
+``capture_address`` itself, so every copy holds the last word of a pass as
+well. A load is one cell input pin, and the loads column gives the largest
+count of any copy of the group in a mapping of the RTL onto ASAP7 cells with
+the synthesis step of the flow, before placement.
 
 ============================= ======= ======= ========== ==========================================
 Copies                        Flops   Loads   Edge       Drives
 ============================= ======= ======= ========== ==========================================
-``window_group_level1``       32      8       E - 3      Window select copies (level 1)
+``u_copy_address``            16      21      E - 4      Window groups and group starts, 1 per row pair
+``window_group_level1``       32      2       E - 3      Window select copies (level 1)
 ``u_copy_window_bank``        8       8       E - 3      Window select copies (level 1)
+``u_copy_rotate_column``      10      18      E - 3      Offset lookup, 1 per row pair
+``u_copy_inverse_column``     20      15      E - 3      h^-1 lookup, 1 per row
 ``u_copy_window_select``      384     21      E - 2      Window AND-OR, 3 per group, bank and side
 ``rotate_level1``             32      3       E - 2      Rotate copies (level 1)
-``inverse_level1``            16      2       E - 2      h^-1 copies (level 1)
+``inverse_level1``            16      4       E - 2      h^-1 copies (level 1)
+``u_copy_read_set``           4       20      E - 2      Macro access select, 1 per vector pair
 ``u_copy_rotate``             96      21      E - 1      Window rotation, 3 per line
-``u_copy_inverse``            32      18      E - 1      h^-1 multiply, 2 per row
+``u_copy_inverse``            64      13      E - 1      h^-1 multiply, 4 per row
 ``u_copy_prefetch_clear``     8       12      E - 1      Weight clear, 2 per row
 ``u_copy_lane_level1``        24      5       E - 1      Lane select copies (level 1)
 ``u_copy_lane_select``        120     20      E          Word select, 5 per lane and source
-``u_copy_coefficient``        64      18      E + 2      h * z', one per lane pair
+``u_copy_prefetch_weight``    384     20      E          Weight sums, 4 per row
+``u_copy_capture_enable``     6       20      E          Capture enables, 10 muxes at most
+``u_copy_capture_address``    24      15      E + 1      Shift lookup and write groups, rows 1 to 3
+``u_copy_product_column``     20      18      E + 1      Coefficient lookup, 1 per row
+``u_copy_coefficient``        64      16      E + 2      h * z', 1 per lane pair
 ``write_rotate_level1``       32      3       E + 2      Result rotation copies (level 1)
-``write_group_level1``        32      20      E + 2      Write enables and bank enables
-``write_position_level1``     32      9       E + 2      Write enables
-``u_copy_first_level1``       8       12      E + 2      First-column copies (level 1)
-``u_copy_bank_level1``        16      11      E + 2      Next-bank copies (level 1)
+``write_group_level1``        32      18      E + 2      Write enables and bank enables
+``write_position_level1``     32      19      E + 2      Write enables
+``u_copy_first_level1``       16      16      E + 2      First-column copies (level 1)
+``u_copy_bank_level1``        16      20      E + 2      Next-bank copies (level 1)
 ``u_copy_valid_level1``       4       16      E + 2      Bank enables
 ``u_copy_write_rotate``       96      21      E + 3      Result rotation, 3 per line
-``u_copy_syndrome_enable``    256     5       E + 3      Update of S, one per check
-``u_copy_weight_enable``      256     6       E + 3      Update of W, one per check
-``u_copy_first_column``       96      19      E + 3      First-column identity, 3 per group
+``u_copy_syndrome_enable``    256     8       E + 3      Update of S, 1 per check
+``u_copy_weight_enable``      256     4       E + 3      Update of W, 1 per check
+``u_copy_first_column``       256     14      E + 3      First-column identity, 1 per check
 ``u_copy_old_bank``           256     16      E + 3      Next-bank select, 4 per group
 ``bank_enable_q``             64      1       E + 3      Bank clock gates
-``u_copy_prefetch_weight``    192     23      E          Weight sums, 2 per row
-``u_copy_result_weight``      96      8       E + 3      Result rotation, one per row
-``u_copy_egress_select``      8       6       egress     Egress symbol select, one per lane
-``u_copy_inverse_column``     5       19      E - 3      h^-1 lookup
+``u_copy_result_weight``      96      8       E + 3      Result rotation, 1 per row
+``u_copy_finishing``          4       14      result     Status halves and the two result counters
+``u_copy_egress_select``      8       9       egress     Egress symbol select, 1 per lane
 ============================= ======= ======= ========== ==========================================
 
 The level-1 registers load from the lookups of their stage and the leaves
 from the level-1 registers, so no copy is more than two register levels from
-its tag. The prefetch weight copies sit in ``check_row``, the result weight
-copies in ``lane`` and the egress select copies in ``vec_pair``. In the same
-mapping no flop of the core drives more than 23 loads, and 388 drive 21 to
-23, mostly select copies where abc adds a few loads to the planned 19.
+its tag. Each base-matrix lookup has its own column copies, because one
+copy of a whole 32-entry table loads each column bit with about 50 gates.
+The row 0 lookups of the write side use ``capture_address`` itself (14
+loads). The address and finishing copies sit in ``pass_ctrl``, the prefetch
+weight copies in ``check_row``, the result weight copies in ``lane`` and the
+egress select copies in ``vec_pair``.
+
+A 2:1 mux select costs two loads after mapping (the select and its inverse),
+and scan stitching adds the next flop's scan input to every flop, so a copy
+is sized for at most 23 loads before placement and at most 11 mux selects. In
+the same mapping no flop of the block drives more than 23 loads, and 389 drive
+21 to 23, mostly select copies where abc adds a few loads to the planned 19.
+
+The ports follow the same rule. ``sr_ingress`` has two read select copies
+per lane (12 loads each), ``dec_egress`` six copies of the skid select (16
+loads each), and ``axi_regs`` registers the read address decoded into one
+select per register, with a second select for the upper half of the counter
+word (17 loads at most).
 
 The core reset follows the same pattern. The synchronizer output feeds two
 level-1 copies (``u_reset_level1``) and they feed seven leaves

@@ -56,7 +56,7 @@ reg [3:0] wdata_pin;
 reg       wstrb_pin;
 reg       wvalid_pin;
 reg       wready_pin;
-reg [5:0] araddr_pin;
+reg [4:0] read_select_pin;
 reg       arvalid_pin;
 reg       arready_pin;
 
@@ -68,7 +68,11 @@ always @(posedge axi_clk) begin
     wstrb_pin <= s_axi_wstrb[0];
     wvalid_pin <= s_axi_wvalid;
     wready_pin <= s_axi_wready;
-    araddr_pin <= s_axi_araddr[7:2];
+    read_select_pin[0] <= s_axi_araddr[7:2] == 6'd0;
+    read_select_pin[1] <= s_axi_araddr[7:2] == 6'd1;
+    read_select_pin[2] <= s_axi_araddr[7:2] == 6'd2;
+    read_select_pin[3] <= s_axi_araddr[7:2] == 6'd3;
+    read_select_pin[4] <= s_axi_araddr[7:2] == 6'd4;
     arvalid_pin <= s_axi_arvalid;
     arready_pin <= s_axi_arready;
 end
@@ -174,15 +178,23 @@ reg        rresp_error;
 reg [31:0] rdata_register;
 reg [31:0] read_word;
 
+// The read address is decoded at the pins into one select per register,
+// because the binary address loaded its low bits with about 40 gates of this
+// mux. The counter word has a second select for its upper half.
+wire count_select_high;
+
+copy_register u_copy_count_select (
+    .clk (axi_clk),
+    .d   (s_axi_araddr[7:2] == 6'd2),
+    .q   (count_select_high)
+);
+
 always @(*) begin
-    case (araddr_pin)
-        6'd0: read_word = {28'd0, limit};
-        6'd1: read_word = {16'd0, stat_unsatisfied, stat_satisfied, stat_passes, stat_waiting, stat_busy};
-        6'd2: read_word = {count_failed, count_finished};
-        6'd3: read_word = {16'd0, framing_count};
-        6'd4: read_word = 32'h4C445043;
-        default: read_word = 32'd0;
-    endcase
+    read_word = ({28'd0, limit} & {32{read_select_pin[0]}})
+              | ({16'd0, stat_unsatisfied, stat_satisfied, stat_passes, stat_waiting, stat_busy} & {32{read_select_pin[1]}})
+              | ({count_failed & {16{count_select_high}}, count_finished & {16{read_select_pin[2]}}})
+              | ({16'd0, framing_count} & {32{read_select_pin[3]}})
+              | (32'h4C445043 & {32{read_select_pin[4]}});
 end
 
 always @(posedge axi_clk) begin
@@ -210,7 +222,7 @@ always @(posedge axi_clk) begin
     if (rst)
         rresp_error <= 1'b0;
     else if (read_beat)
-        rresp_error <= araddr_pin > 6'd4;
+        rresp_error <= ~|read_select_pin;
 end
 
 // outputs

@@ -5,7 +5,7 @@
 // in a one-cycle read-modify-write, rotated so that check j gets position
 // j mod 8, and the first block column of a pass overwrites instead of
 // accumulating. Every control input arrives as register copies, one copy per
-// slice of about 20 loads.
+// slice of at most 23 loads.
 module check_row (
     input          clk,
     input          scan_en,
@@ -16,15 +16,15 @@ module check_row (
     input  [23:0]  high_one,
     input          prefetch_valid,
     input  [23:0]  rotate_select,
-    input  [7:0]   inverse,
+    input  [15:0]  inverse,
     input  [1:0]   prefetch_clear,
     output [31:0]  lane_vote,
-    output [47:0]  lane_weight,
+    output [95:0]  lane_weight,
     input  [31:0]  lane_product,
     input  [23:0]  lane_top,
     input  [23:0]  write_rotate,
     input  [127:0] write_enable,
-    input  [23:0]  first_column,
+    input  [63:0]  first_column,
     input  [31:0]  old_bank_zero,
     input  [31:0]  old_bank_one,
     input  [15:0]  bank_enable,
@@ -127,6 +127,7 @@ wire [23:0]  weight_next;
 generate
     for (position = 0; position < 8; position = position + 1) begin : gen_rotate
         localparam integer HALF = position / 4;
+        localparam integer PAIR = position / 2;
         wire [55:0] terms;
         wire [6:0]  selected;
         for (offset = 0; offset < 8; offset = offset + 1) begin : gen_term
@@ -134,13 +135,13 @@ generate
             assign terms[7 * offset + 6:7 * offset] = window_checks[7 * (offset + position) + 6:7 * (offset + position)] & {7{rotate_select[COPY]}};
         end
         assign selected = terms[6:0] | terms[13:7] | terms[20:14] | terms[27:21] | terms[34:28] | terms[41:35] | terms[48:42] | terms[55:49];
-        assign vote_next[4 * position + 3:4 * position] = gf_multiply(inverse[4 * HALF + 3:4 * HALF], selected[3:0]);
+        assign vote_next[4 * position + 3:4 * position] = gf_multiply(inverse[4 * PAIR + 3:4 * PAIR], selected[3:0]);
         assign weight_next[3 * position + 2:3 * position] = selected[6:4] & {3{~prefetch_clear[HALF]}};
     end
 endgenerate
 
-// The weights go to 16 entries of a lane, so they are kept in two copies,
-// one for entries 0 to 7 and one for entries 8 to 15.
+// The weights go to 16 entries of a lane, so they are kept in four copies,
+// one for each quarter of the entries.
 wire        prefetch_clock;
 reg  [31:0] prefetch_vote;
 
@@ -156,7 +157,7 @@ always @(posedge prefetch_clock) begin
 end
 
 generate
-    for (copy = 0; copy < 2; copy = copy + 1) begin : gen_weight_copy
+    for (copy = 0; copy < 4; copy = copy + 1) begin : gen_weight_copy
         copy_register #(.WIDTH(24)) u_copy_prefetch_weight (
             .clk (prefetch_clock),
             .d   (weight_next),
@@ -197,8 +198,7 @@ generate
     for (group = 0; group < 8; group = group + 1) begin : gen_update
         for (position = 0; position < 8; position = position + 1) begin : gen_check
             localparam integer CHECK = 8 * group + position;
-            localparam integer COPY = 3 * group + position / 3;
-            wire       first = first_column[COPY];
+            wire       first = first_column[CHECK];
             wire [3:0] old_syndrome = old_state[7 * CHECK + 3:7 * CHECK];
             wire [2:0] old_weight = old_state[7 * CHECK + 6:7 * CHECK + 4];
             wire [3:0] base_syndrome = old_syndrome & {4{~first}};

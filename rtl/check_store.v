@@ -11,15 +11,15 @@ module check_store (
     input  [95:0]   high_one,
     input           prefetch_valid,
     input  [95:0]   rotate_select,
-    input  [31:0]   inverse,
+    input  [63:0]   inverse,
     input  [7:0]    prefetch_clear,
     output [127:0]  lane_vote,
-    output [191:0]  lane_weight,
+    output [383:0]  lane_weight,
     input  [127:0]  lane_product,
     input  [95:0]   lane_top,
     input  [95:0]   write_rotate,
     input  [511:0]  write_enable,
-    input  [95:0]   first_column,
+    input  [255:0]  first_column,
     input  [127:0]  old_bank_zero,
     input  [127:0]  old_bank_one,
     input  [63:0]   bank_enable,
@@ -34,18 +34,22 @@ wire [3:0]  row_zero;
 
 genvar row;
 genvar lane_index;
+genvar copy;
 
 generate
     for (row = 0; row < 4; row = row + 1) begin : gen_row
         wire [31:0] row_vote;
-        wire [47:0] row_weight;
+        wire [95:0] row_weight;
         wire [31:0] row_product;
         wire [23:0] row_top;
 
         for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin : gen_lane_bus
             assign lane_vote[16 * lane_index + 4 * row + 3:16 * lane_index + 4 * row] = row_vote[4 * lane_index + 3:4 * lane_index];
-            assign lane_weight[24 * lane_index + 3 * row + 2:24 * lane_index + 3 * row] = row_weight[3 * lane_index + 2:3 * lane_index];
-            assign lane_weight[24 * lane_index + 3 * row + 14:24 * lane_index + 3 * row + 12] = row_weight[3 * lane_index + 26:3 * lane_index + 24];
+            for (copy = 0; copy < 4; copy = copy + 1) begin : gen_weight_copy
+                localparam integer LANE_BIT = 48 * lane_index + 12 * copy + 3 * row;
+                localparam integer ROW_BIT = 24 * copy + 3 * lane_index;
+                assign lane_weight[LANE_BIT + 2:LANE_BIT] = row_weight[ROW_BIT + 2:ROW_BIT];
+            end
             assign row_product[4 * lane_index + 3:4 * lane_index] = lane_product[16 * lane_index + 4 * row + 3:16 * lane_index + 4 * row];
             assign row_top[3 * lane_index + 2:3 * lane_index] = lane_top[12 * lane_index + 3 * row + 2:12 * lane_index + 3 * row];
         end
@@ -60,7 +64,7 @@ generate
             .high_one        (high_one[24 * row + 23:24 * row]),
             .prefetch_valid  (prefetch_valid),
             .rotate_select   (rotate_select[24 * row + 23:24 * row]),
-            .inverse         (inverse[8 * row + 7:8 * row]),
+            .inverse         (inverse[16 * row + 15:16 * row]),
             .prefetch_clear  (prefetch_clear[2 * row + 1:2 * row]),
             .lane_vote       (row_vote),
             .lane_weight     (row_weight),
@@ -68,7 +72,7 @@ generate
             .lane_top        (row_top),
             .write_rotate    (write_rotate[24 * row + 23:24 * row]),
             .write_enable    (write_enable[128 * row + 127:128 * row]),
-            .first_column    (first_column[24 * row + 23:24 * row]),
+            .first_column    (first_column[64 * row + 63:64 * row]),
             .old_bank_zero   (old_bank_zero[32 * row + 31:32 * row]),
             .old_bank_one    (old_bank_one[32 * row + 31:32 * row]),
             .bank_enable     (bank_enable[16 * row + 15:16 * row]),

@@ -2,8 +2,9 @@
 // the pass settings) moves down a tag pipeline in step with the data, and each
 // stage turns its own base-matrix constants into register copies for the
 // check store, the lanes and the vector memory. Copies are built in one or two
-// register levels, each leaf driving about 20 loads, and are kept apart in
-// synthesis. The core reset tree and the core port gate are here as well.
+// register levels, each driving at most 23 loads after mapping, and are kept
+// apart in synthesis. The core reset tree and the core port gate are here as
+// well.
 module ctrl_fanout (
     input          clk,
     input          reset_sync_in,
@@ -14,20 +15,21 @@ module ctrl_fanout (
 
     input          launch_valid,
     input  [7:0]   launch_address,
+    input  [15:0]  launch_address_copy,
     input          launch_init,
     input          launch_bank,
     input          launch_read_set,
     input          launch_write_set,
 
-    output [4:0]   group_column,
+    output [9:0]   group_column,
     input  [11:0]  group_start,
-    output [4:0]   rotate_column,
+    output [9:0]   rotate_column,
     input  [11:0]  rotate_offset,
-    output [4:0]   inverse_column,
+    output [19:0]  inverse_column,
     input  [15:0]  rotate_inverse,
-    output [4:0]   product_column,
+    output [19:0]  product_column,
     input  [15:0]  product_coefficient,
-    output [4:0]   write_column,
+    output [19:0]  write_column,
     input  [23:0]  write_shift,
     input          write_first,
 
@@ -38,11 +40,11 @@ module ctrl_fanout (
     output [95:0]  high_one,
     output         prefetch_valid,
     output [95:0]  rotate_select,
-    output [31:0]  inverse,
+    output [63:0]  inverse,
     output [7:0]   prefetch_clear,
     output [95:0]  write_rotate,
     output [511:0] write_enable,
-    output [95:0]  first_column,
+    output [255:0] first_column,
     output [127:0] old_bank_zero,
     output [127:0] old_bank_one,
     output [63:0]  bank_enable,
@@ -56,7 +58,7 @@ module ctrl_fanout (
     output [63:0]  coefficient,
 
     output         vector_read_enable,
-    output         vector_read_set,
+    output [3:0]   vector_read_set,
     output [7:0]   vector_read_address,
     output         vector_write_enable,
     output         vector_write_set,
@@ -185,13 +187,50 @@ end
 // The capture fields hold the last word of a pass, so the write-side copies
 // built from them keep pointing at that pass's next bank while its
 // syndromes are counted.
+// Rows 1 to 3 of the shift lookup and every row of the coefficient lookup
+// take their own copy of the capture address, with the same enable as the
+// original. The enable comes from six copies of read_valid_q, so that none of
+// them selects more than ten muxes.
+wire [5:0]  capture_enable;
+wire [31:0] capture_copy;
+wire [19:0] product_copy;
+
+generate
+    for (copy = 0; copy < 6; copy = copy + 1) begin : gen_capture_enable
+        copy_register u_copy_capture_enable (
+            .clk (clk),
+            .d   (~reset_fanout & ahead1_valid),
+            .q   (capture_enable[copy])
+        );
+    end
+endgenerate
+
 always @(posedge clk) begin
-    if (read_valid_q) begin
+    if (capture_enable[0]) begin
         capture_address <= read_address;
         capture_bank <= read_bank;
         capture_write_set <= read_write_set;
     end
 end
+
+assign capture_copy[7:0] = capture_address;
+
+generate
+    for (row = 1; row < 4; row = row + 1) begin : gen_capture_copy
+        copy_register #(.WIDTH(8)) u_copy_capture_address (
+            .clk (clk),
+            .d   (capture_enable[row] ? read_address : capture_copy[8 * row + 7:8 * row]),
+            .q   (capture_copy[8 * row + 7:8 * row])
+        );
+    end
+    for (row = 0; row < 4; row = row + 1) begin : gen_product_copy
+        copy_register #(.WIDTH(5)) u_copy_product_column (
+            .clk (clk),
+            .d   (capture_enable[4 + row / 2] ? read_address[7:3] : product_copy[5 * row + 4:5 * row]),
+            .q   (product_copy[5 * row + 4:5 * row])
+        );
+    end
+endgenerate
 
 always @(posedge clk) begin
     stage_address <= capture_address;
@@ -199,17 +238,35 @@ always @(posedge clk) begin
 end
 
 // base-matrix lookups
-// The offset and inverse lookups of ahead3 use separate column copies.
-copy_register #(.WIDTH(5)) u_copy_inverse_column (
-    .clk (clk),
-    .d   (launch_address[7:3]),
-    .q   (inverse_column)
-);
+// The offset and inverse lookups of ahead3 use their own column copies, two
+// for the offsets and one per row for the inverses.
+wire [9:0]  rotate_copy;
+wire [19:0] inverse_copy_column;
 
-assign group_column = launch_address[7:3];
-assign rotate_column = ahead3_address[7:3];
-assign product_column = capture_address[7:3];
-assign write_column = capture_address[7:3];
+generate
+    for (copy = 0; copy < 2; copy = copy + 1) begin : gen_rotate_column
+        copy_register #(.WIDTH(5)) u_copy_rotate_column (
+            .clk (clk),
+            .d   (launch_address[7:3]),
+            .q   (rotate_copy[5 * copy + 4:5 * copy])
+        );
+    end
+    for (row = 0; row < 4; row = row + 1) begin : gen_inverse_column
+        copy_register #(.WIDTH(5)) u_copy_inverse_column (
+            .clk (clk),
+            .d   (launch_address[7:3]),
+            .q   (inverse_copy_column[5 * row + 4:5 * row])
+        );
+    end
+    for (row = 0; row < 4; row = row + 1) begin : gen_write_column
+        assign write_column[5 * row + 4:5 * row] = capture_copy[8 * row + 7:8 * row + 3];
+    end
+endgenerate
+
+assign group_column = {launch_address_copy[15:11], launch_address_copy[7:3]};
+assign rotate_column = rotate_copy;
+assign inverse_column = inverse_copy_column;
+assign product_column = product_copy;
 
 // window group selects, ready at ahead2 for the window registers
 // Group g0 = (k + s / 8) mod 8 holds the window start and g0 + 1 the rest.
@@ -221,7 +278,8 @@ wire [7:0]  window_bank_level1;
 
 generate
     for (row = 0; row < 4; row = row + 1) begin : gen_window_level1
-        wire [2:0] low_group = launch_address[2:0] + group_start[3 * row + 2:3 * row];
+        localparam integer ADDRESS = 8 * (row / 2);
+        wire [2:0] low_group = launch_address_copy[ADDRESS + 2:ADDRESS] + group_start[3 * row + 2:3 * row];
 
         always @(posedge clk) begin
             window_group_level1[8 * row + 7:8 * row] <= 8'd1 << low_group;
@@ -272,7 +330,7 @@ assign high_one = high_one_copy;
 reg  [31:0] rotate_level1;
 reg  [15:0] inverse_level1;
 wire [95:0] rotate_select_copy;
-wire [31:0] inverse_copy;
+wire [63:0] inverse_copy;
 wire [7:0]  prefetch_clear_copy;
 
 generate
@@ -294,12 +352,15 @@ generate
             end
         end
 
-        for (copy = 0; copy < 2; copy = copy + 1) begin : gen_inverse_copy
+        for (copy = 0; copy < 4; copy = copy + 1) begin : gen_inverse_copy
             copy_register #(.WIDTH(4)) u_copy_inverse (
                 .clk (clk),
                 .d   (inverse_level1[4 * row + 3:4 * row]),
-                .q   (inverse_copy[8 * row + 4 * copy + 3:8 * row + 4 * copy])
+                .q   (inverse_copy[16 * row + 4 * copy + 3:16 * row + 4 * copy])
             );
+        end
+
+        for (copy = 0; copy < 2; copy = copy + 1) begin : gen_clear_copy
             copy_register u_copy_prefetch_clear (
                 .clk (clk),
                 .d   (ahead2_init),
@@ -365,12 +426,12 @@ endgenerate
 reg  [31:0]  write_rotate_level1;
 reg  [31:0]  write_group_level1;
 reg  [31:0]  write_position_level1;
-wire [7:0]   write_first_level1;
+wire [15:0]  write_first_level1;
 wire [15:0]  write_bank_level1;
 wire [3:0]   write_valid_level1;
 wire [95:0]  write_rotate_copy;
 wire [511:0] write_enable_q;
-wire [95:0]  first_column_copy;
+wire [255:0] first_column_copy;
 wire [127:0] old_bank_zero_copy;
 wire [127:0] old_bank_one_copy;
 reg  [63:0]  bank_enable_q;
@@ -378,7 +439,7 @@ reg  [63:0]  bank_enable_q;
 generate
     for (row = 0; row < 4; row = row + 1) begin : gen_write_select
         wire [2:0] offset_value = write_shift[6 * row + 2:6 * row];
-        wire [2:0] low_group = capture_address[2:0] + write_shift[6 * row + 5:6 * row + 3];
+        wire [2:0] low_group = capture_copy[8 * row + 2:8 * row] + write_shift[6 * row + 5:6 * row + 3];
         wire [7:0] offset_onehot = 8'd1 << offset_value;
 
         always @(posedge clk) begin
@@ -387,11 +448,11 @@ generate
             write_position_level1[8 * row + 7:8 * row] <= ~(offset_onehot - 8'd1);
         end
 
-        for (copy = 0; copy < 2; copy = copy + 1) begin : gen_first_level1
+        for (copy = 0; copy < 4; copy = copy + 1) begin : gen_first_level1
             copy_register u_copy_first_level1 (
                 .clk (clk),
                 .d   (write_first),
-                .q   (write_first_level1[2 * row + copy])
+                .q   (write_first_level1[4 * row + copy])
             );
         end
 
@@ -447,14 +508,11 @@ generate
                     .d   (enable),
                     .q   (write_enable_q[CHECK + 1])
                 );
-            end
-
-            for (copy = 0; copy < 3; copy = copy + 1) begin : gen_copy
-                localparam integer INDEX = 24 * row + 3 * group + copy;
+                // one first-column copy per check
                 copy_register u_copy_first_column (
                     .clk (clk),
-                    .d   (write_first_level1[2 * row + group / 4]),
-                    .q   (first_column_copy[INDEX])
+                    .d   (write_first_level1[4 * row + group / 2]),
+                    .q   (first_column_copy[64 * row + 8 * group + position])
                 );
             end
 
@@ -478,6 +536,19 @@ assign old_bank_one = old_bank_one_copy;
 assign bank_enable = bank_enable_q;
 
 // vector memory and soft-read buffer requests
+// Each vector pair gets its own copy of the read set.
+wire [3:0] read_set_copy;
+
+generate
+    for (copy = 0; copy < 4; copy = copy + 1) begin : gen_read_set
+        copy_register u_copy_read_set (
+            .clk (clk),
+            .d   (ahead3_read_set),
+            .q   (read_set_copy[copy])
+        );
+    end
+endgenerate
+
 reg       ingress_read_enable_q;
 reg [7:0] ingress_read_address_q;
 reg       cw_release_q;
@@ -498,7 +569,7 @@ always @(posedge clk) begin
 end
 
 assign vector_read_enable = ahead2_valid & ~ahead2_init;
-assign vector_read_set = ahead2_read_set;
+assign vector_read_set = read_set_copy;
 assign vector_read_address = ahead2_address;
 assign vector_write_enable = stage_valid_q;
 assign vector_write_set = stage_write_set;

@@ -133,15 +133,15 @@ end
 
 // output select copies
 // The output register's select would load skid0_valid with 48 mux inputs, so
-// three copies of it drive 16 bits each.
-wire [2:0]  skid0_select;
+// six copies of it drive 8 bits each.
+wire [5:0]  skid0_select;
 wire [47:0] skid0_beat = {skid0_status, skid0_data};
 wire [47:0] fetch_beat = {fetch_status, rd_data};
 reg  [47:0] out_beat;
 
 genvar group;
 generate
-    for (group = 0; group < 3; group = group + 1) begin : gen_out_group
+    for (group = 0; group < 6; group = group + 1) begin : gen_out_group
         copy_register u_copy_skid0_select (
             .clk (clk),
             .d   (skid0_valid_next),
@@ -150,7 +150,7 @@ generate
 
         always @(posedge clk) begin
             if (advance)
-                out_beat[16*group+15:16*group] <= skid0_select[group] ? skid0_beat[16*group+15:16*group] : fetch_beat[16*group+15:16*group];
+                out_beat[8*group+7:8*group] <= skid0_select[group] ? skid0_beat[8*group+7:8*group] : fetch_beat[8*group+7:8*group];
         end
     end
 endgenerate

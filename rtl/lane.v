@@ -17,7 +17,7 @@ module lane (
     input  [99:0]  ram1_word,
     input  [11:0]  soft_read,
     input  [15:0]  syndrome_vote,
-    input  [23:0]  check_weight,
+    input  [47:0]  check_weight,
     input  [15:0]  coefficient,
     output [99:0]  write_word,
     output [15:0]  result_product,
@@ -94,7 +94,7 @@ endgenerate
 
 // votes and masked weight sums
 wire [3:0] hard = word[99:96];
-// Entries 0 to 7 take the first weight copy and entries 8 to 15 the second.
+// Entries 4q to 4q + 3 take weight copy q.
 wire [3:0] vote [0:3];
 
 generate
@@ -108,7 +108,7 @@ wire [79:0] vote_sums;
 generate
     for (entry = 0; entry < 16; entry = entry + 1) begin : gen_sum
         localparam [3:0] VALUE = entry;
-        localparam integer BASE = 12 * (entry / 8);
+        localparam integer BASE = 12 * (entry / 4);
         wire [4:0] weight0 = vote[0] == VALUE ? {2'd0, check_weight[BASE + 2:BASE]} : 5'd0;
         wire [4:0] weight1 = vote[1] == VALUE ? {2'd0, check_weight[BASE + 5:BASE + 3]} : 5'd0;
         wire [4:0] weight2 = vote[2] == VALUE ? {2'd0, check_weight[BASE + 8:BASE + 6]} : 5'd0;

@@ -71,6 +71,7 @@ wire        syndrome_zero;
 wire [8:0]  unsatisfied;
 wire        launch_valid;
 wire [7:0]  launch_address;
+wire [15:0] launch_address_copy;
 wire        launch_init;
 wire        launch_bank;
 wire        launch_read_set;
@@ -97,6 +98,7 @@ pass_ctrl u_pass_ctrl (
     .unsatisfied      (unsatisfied),
     .launch_valid      (launch_valid),
     .launch_address    (launch_address),
+    .launch_address_copy (launch_address_copy),
     .launch_init       (launch_init),
     .launch_bank       (launch_bank),
     .launch_read_set   (launch_read_set),
@@ -113,15 +115,15 @@ pass_ctrl u_pass_ctrl (
 );
 
 // constants and control copies
-wire [4:0]   group_column;
+wire [9:0]   group_column;
 wire [11:0]  group_start;
-wire [4:0]   rotate_column;
+wire [9:0]   rotate_column;
 wire [11:0]  rotate_offset;
-wire [4:0]   inverse_column;
+wire [19:0]  inverse_column;
 wire [15:0]  rotate_inverse;
-wire [4:0]   product_column;
+wire [19:0]  product_column;
 wire [15:0]  product_coefficient;
-wire [4:0]   write_column;
+wire [19:0]  write_column;
 wire [23:0]  write_shift;
 wire         write_first;
 wire         window_valid;
@@ -131,11 +133,11 @@ wire [95:0]  high_zero;
 wire [95:0]  high_one;
 wire         prefetch_valid;
 wire [95:0]  rotate_select;
-wire [31:0]  inverse;
+wire [63:0]  inverse;
 wire [7:0]   prefetch_clear;
 wire [95:0]  write_rotate;
 wire [511:0] write_enable;
-wire [95:0]  first_column;
+wire [255:0] first_column;
 wire [127:0] old_bank_zero;
 wire [127:0] old_bank_one;
 wire [63:0]  bank_enable;
@@ -147,7 +149,7 @@ wire [39:0]  select_ram1;
 wire [39:0]  select_soft;
 wire [63:0]  coefficient;
 wire         vector_read_enable;
-wire         vector_read_set;
+wire [3:0]   vector_read_set;
 wire [7:0]   vector_read_address;
 wire         vector_write_enable;
 wire         vector_write_set;
@@ -178,6 +180,7 @@ ctrl_fanout u_ctrl_fanout (
     .reset_egress         (reset_egress),
     .launch_valid          (launch_valid),
     .launch_address        (launch_address),
+    .launch_address_copy   (launch_address_copy),
     .launch_init           (launch_init),
     .launch_bank           (launch_bank),
     .launch_read_set       (launch_read_set),
@@ -251,7 +254,7 @@ wire         egress_read_set;
 wire [7:0]   egress_read_address;
 wire [31:0]  egress_symbols;
 wire [127:0] lane_vote;
-wire [191:0] lane_weight;
+wire [383:0] lane_weight;
 wire [127:0] lane_product;
 wire [95:0]  lane_top;
 wire [799:0] ram0_data;
@@ -265,7 +268,7 @@ generate
         vec_pair u_vec_pair (
             .clk            (clk),
             .read_enable    (vector_read_enable),
-            .read_set       (vector_read_set),
+            .read_set       (vector_read_set[pair]),
             .read_address   (vector_read_address),
             .write_enable   (vector_write_enable),
             .write_set      (vector_write_set),
@@ -300,7 +303,7 @@ generate
             .ram1_word      (ram1_data[BASE + 99:BASE]),
             .soft_read      (soft_data[12 * lane_index + 11:12 * lane_index]),
             .syndrome_vote  (lane_vote[16 * lane_index + 15:16 * lane_index]),
-            .check_weight   (lane_weight[24 * lane_index + 23:24 * lane_index]),
+            .check_weight   (lane_weight[48 * lane_index + 47:48 * lane_index]),
             .coefficient    (coefficient[16 * (lane_index / 2) + 15:16 * (lane_index / 2)]),
             .write_word     (write_data[BASE + 99:BASE]),
             .result_product (lane_product[16 * lane_index + 15:16 * lane_index]),

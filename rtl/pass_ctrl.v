@@ -15,6 +15,7 @@ module pass_ctrl (
     input  [8:0]   unsatisfied,
     output         launch_valid,
     output [7:0]   launch_address,
+    output [15:0]  launch_address_copy,
     output         launch_init,
     output         launch_bank,
     output         launch_read_set,
@@ -115,12 +116,25 @@ always @(posedge clk) begin
     end
 end
 
+// The window selects and group starts of rows 0 and 1 take address copy 0,
+// those of rows 2 and 3 copy 1.
+wire [7:0] address_next = (begin_init | begin_update) ? 8'd0 : launch_valid_q ? address + 8'd1 : address;
+
 always @(posedge clk) begin
-    if (begin_init | begin_update)
-        address <= 8'd0;
-    else if (launch_valid_q)
-        address <= address + 8'd1;
+    address <= address_next;
 end
+
+genvar copy;
+
+generate
+    for (copy = 0; copy < 2; copy = copy + 1) begin : gen_address_copy
+        copy_register #(.WIDTH(8)) u_copy_address (
+            .clk (clk),
+            .d   (address_next),
+            .q   (launch_address_copy[8 * copy + 7:8 * copy])
+        );
+    end
+endgenerate
 
 always @(posedge clk) begin
     if (begin_init) begin
@@ -173,24 +187,45 @@ always @(posedge clk) begin
     end
 end
 
+// one copy of finishing for each half of the status and for each counter
+wire [3:0]  finish_copy;
+wire [13:0] status_next = {unsatisfied, final_satisfied, final_passes};
+
+generate
+    for (copy = 0; copy < 4; copy = copy + 1) begin : gen_finish_copy
+        copy_register u_copy_finishing (
+            .clk (clk),
+            .d   (~reset[0] & decide & codeword_done),
+            .q   (finish_copy[copy])
+        );
+    end
+endgenerate
+
 always @(posedge clk) begin
     if (reset[1])
-        status_q <= 14'd0;
-    else if (finishing)
-        status_q <= {unsatisfied, final_satisfied, final_passes};
+        status_q[6:0] <= 7'd0;
+    else if (finish_copy[0])
+        status_q[6:0] <= status_next[6:0];
+end
+
+always @(posedge clk) begin
+    if (reset[1])
+        status_q[13:7] <= 7'd0;
+    else if (finish_copy[1])
+        status_q[13:7] <= status_next[13:7];
 end
 
 always @(posedge clk) begin
     if (reset[2])
         finished_q <= 16'd0;
-    else if (finishing)
+    else if (finish_copy[2])
         finished_q <= finished_q + 16'd1;
 end
 
 always @(posedge clk) begin
     if (reset[3])
         failed_q <= 16'd0;
-    else if (finishing & ~final_satisfied)
+    else if (finish_copy[3] & ~final_satisfied)
         failed_q <= failed_q + 16'd1;
 end
 

@@ -148,14 +148,14 @@ sram_256x128 u_buffer1 (
 
 // read data
 // The select follows read_buffer every cycle, which equals its value at the
-// read. One copy for each lane's 12 bits lets the placer put the select and
+// read. Two copies for each lane's 12 bits let the placer put the select and
 // its muxes beside the lane, at the far end of the long soft-read wires.
-wire [7:0] read_select;
+wire [15:0] read_select;
 
 genvar bit_index;
 genvar copy;
 generate
-    for (copy = 0; copy < 8; copy = copy + 1) begin : gen_read_select
+    for (copy = 0; copy < 16; copy = copy + 1) begin : gen_read_select
         copy_register u_copy_read_select (
             .clk (clk),
             .d   (read_buffer),
@@ -164,7 +164,7 @@ generate
     end
 
     for (bit_index = 0; bit_index < 96; bit_index = bit_index + 1) begin : gen_read_data
-        assign rd_data[bit_index] = read_select[bit_index / 12] ? buffer1_word[bit_index] : buffer0_word[bit_index];
+        assign rd_data[bit_index] = read_select[bit_index / 6] ? buffer1_word[bit_index] : buffer0_word[bit_index];
     end
 endgenerate
 assign framing_count = framing_errors;
