@@ -222,3 +222,40 @@ change in ``limits`` can take either result for the codeword that is arriving
 while the write completes, but the case vectors give no codeword with results
 at both limits 1 and 15, so that codeword converges after 1 pass and both
 results are the same. The 16-bit wrap of COUNTS and FRAMING is not reached.
+
+Scan shift check
+----------------
+
+``signoff`` does not trace the scan chains, so ``signoff/scripts/scan_shift.py``
+flushes them. It reads a flat netlist of the block, follows each ``scan_out[k]``
+back through buffers, inverters, lockup latches and the scan flops' SI pins to
+``scan_in[k]``, and counts each chain's flops and inversions. It then simulates
+shift mode in Icarus with ``scan_en`` and both resets high and both clocks at
+5 ns in phase. The models are run-time copies of the platform's RVT cell models,
+renamed for the LVT and SLVT cells and kept under ``build/scan``. Only the
+fan-in of the flops' clock, scan-enable and scan-input pins is simulated, with
+the scan flops' D and the clock gates' ENA tied low, because shift must not
+depend on them. A pseudo-random pattern and then a walking one are shifted
+into all 16 chains, and every ``scan_out[k]`` must return them exactly the
+chain's length later with the chain's inversion. The check fails on a broken
+chain, on a scan flop in no chain, on a cell without a model and on any
+netlist line that it cannot read. It is run as::
+
+    python3 signoff/scripts/scan_shift.py NETLIST.v
+
+On the placed netlist of the r03 run (written from ``3_place.odb``) it passed
+in 50 s:
+
+========================== ====== ====== ================== ======
+Chains                     Length Parity Lockup latch       Result
+========================== ====== ====== ================== ======
+0, 5, 10                   661    1      none               pass
+1 to 4, 6 to 9, 11 to 14   662    0      none               pass
+15                         662    0      ``scan_lockup_15`` pass
+========================== ====== ====== ================== ======
+
+The 10,589 scan flops are all in chains, and the 4 reset synchronizer flops
+are not. A copy with one SI pin moved to a functional net failed, with chain 0
+broken, 101 flops in no chain and 892 wrong bits at ``scan_out[0]``. The shift
+was simulated at zero delay apart from 20 ps on every flop and latch output,
+so it proves the connections and the clocking, not the shift timing.
