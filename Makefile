@@ -39,6 +39,11 @@ final:
 gds:
 	$(ORFS) gds
 
+# One step again from the saved database of the step before, whatever is
+# newer upstream: restart-cts, restart-5_1_grt, restart-5_2_route, ...
+restart-%:
+	$(ORFS) do-$*
+
 # Through global placement, then the checks that must stop a landing
 ci-flow:
 	$(ORFS) 3_3_place_gp
@@ -91,3 +96,26 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Sign-off from a clean build: every stage to GDS, the command, then our own target scripts
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_V   := $(RESULTS)/6_final.v
+SIGNOFF_SCRIPTS := \
+	"python3 signoff/scripts/stage_slack.py $(FINAL_ODB)" \
+	"python3 signoff/scripts/fanout.py $(RESULTS)/3_place.odb $(FINAL_ODB)" \
+	"python3 signoff/scripts/slvt_share.py $(FINAL_V)" \
+	"python3 signoff/scripts/latency_param.py" \
+	"python3 signoff/scripts/floorplan_check.py $(RESULTS)/3_place.odb" \
+	"python3 signoff/scripts/scan_shift.py $(FINAL_V)" \
+	"tests/unit/run.sh" \
+	"tests/fourstate/run.sh"
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 || true
+	@failed=0; \
+	for command in $(SIGNOFF_SCRIPTS); do \
+	    echo "== $$command"; \
+	    sh -c "$$command" || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+	@grep -q '"verdict": "PASS"' build/signoff/ldpc_decoder/report.json

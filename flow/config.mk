@@ -20,6 +20,11 @@ export LDPC_SDC_FILE = $(SDC_FILE)
 
 export NUM_CORES = 8
 
+# The stock metrics of each stage take two minutes and come before our own
+# hooks, so they show slack from before the repair. stage_report.tcl gives
+# the figures instead.
+export SKIP_REPORT_METRICS = 1
+
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -34,6 +39,9 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
+# The typical corner serves only the clock slew check (CORNERS=typical).
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
 # Synthesis
 export ASAP7_USE_VT            = LVT SLVT
 export ADDER_MAP_FILE         :=
@@ -46,14 +54,15 @@ export ABC_CLOCK_PERIOD_IN_PS  = 943
 # Floorplan
 #
 # Outline, frozen at RTL freeze. CORE_UTILIZATION counts synthesized cell
-# area plus macro area over the core. The first synthesis of the RTL gave
-# 33,176 um2 with the macros, of which 8 x 33.25 x 84 + 2 x 16.72 x 84 =
-# 25,153 um2 are macros and 8,023 um2 cells (66,089 cells). At 48% and 1.5:1
-# the core is 33,176 / 0.48 = 69,116 um2, so 322.0 x 214.7 um, rounded to
-# 5,963 sites of 0.054 um by 795 rows of 0.27 um. The 10.8 um margin for pins
-# is a multiple of both the M4 track pitch and the row height.
-export CORE_AREA = 10.8 10.8 332.802 225.45
-export DIE_AREA  = 0 0 343.602 236.25
+# area plus macro area over the core, with each cell at its LEF size as the
+# database holds it. The synthesis of the RTL after the copy sizing (run r05)
+# gives 9,140 um2 of cells (68,793 cells) and 8 x 33.25 x 84 + 2 x 16.72 x 84
+# = 25,153 um2 of macros, 34,293 um2 in all. At 48% and 1.5:1 the core is
+# 34,293 / 0.48 = 71,444 um2, so 327.4 x 218.2 um, rounded to 6,060 sites of
+# 0.054 um by 808 rows of 0.27 um (327.24 x 218.16 um, 48.0%). The 10.8 um
+# margin for pins is a multiple of both the M4 track pitch and the row height.
+export CORE_AREA = 10.8 10.8 338.04 228.96
+export DIE_AREA  = 0 0 348.84 239.76
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -75,9 +84,25 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 
+# Clock tree
+#
+# The builder's own repair is skipped, because port budgets follow the built
+# tree: cts_post.tcl reads the SDC again and repairs both corners itself.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS          = 1
+
+# Gated and free branches are balanced level by level. The buffer list
+# stands here, because CTS_ARGS replaces the flow's own flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -balance_levels
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The fakeram macros have no layout, so the GDS keeps them as empty cells.
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

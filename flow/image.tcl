@@ -21,4 +21,5 @@ if {[info exists ::env(IMAGE_LAYERS)]} {
   }
 }
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -width 1600 -area [list 0 0 [ord::dbu_to_microns [[[ord::get_db_block] getBBox] xMax]] $height] $::env(IMAGE_PNG)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width -area [list 0 0 [ord::dbu_to_microns [[[ord::get_db_block] getBBox] xMax]] $height] $::env(IMAGE_PNG)

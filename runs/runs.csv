@@ -2,3 +2,5 @@ run,netlist,stage,wns_ss_ps,tns_ss_ps,wns_ff_ps,tns_ff_ps,worst_hold_ps,overflow
 r01,first synthesis (65012 instances),detailed placement,-650.6,-967254.6,-99.6,-24898.9,-14.2,0,not routed,63613,9020,49.4,12.4,scan_en had no input delay; functional WNS SS -14.3
 r02,first synthesis (65012 instances),detailed placement,-738.3,-858745.2,-169.9,-32368.1,-14.0,0,not routed,63609,9020,49.4,12.4,scan_en timed but strung on one buffer chain; functional WNS SS -56.2
 r03,second synthesis (68022 instances),detailed placement,-12.0,-78.7,176.7,0.0,-13.7,0,not routed,67287,9739,50.5,15.8,own scan enable tree; ci-flow passed
+r04,third synthesis (68028 instances),detailed placement,11.4,0.0,179.4,0.0,-14.3,0,not routed,67254,9736,50.5,15.8,per-lane soft-read selects; stage slack passed; fanout 149 outputs over 24; floorplan check fails utilization (49.4% against 48 +- 1)
+r05,fourth synthesis (68793 cells),detailed placement,-5.9,-16.1,143.6,0.0,-14.3,not run,not routed,68172,9935,49.1,14.6,copies sized by mapped loads; outline recomputed (327.24 x 218.16 um); fanout and stage slack pass

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes the supply feed points of the M9 bump grid into the sign-off configuration.
 
-VDD bumps sit on a 50 um grid from the die origin and VSS bumps on the same grid moved 25 um in x and y.
+VDD bumps sit on a 50 um grid centred on the die, and VSS bumps on the same grid moved 25 um in x and y.
 Each bump feeds its rail through the M9 straps of that rail under its 16 um pad, as points along them.
 """
 
@@ -83,16 +83,13 @@ def points_for(centre_x, centre_y, straps):
 
 
 def bump_grid(die, offset):
+    """Bump sites of one rail: the grid is centred on the die, so both rails get the same share of the edge."""
     x0, y0, x1, y1 = die
-    sites = []
-    row = 0
-    while y0 + offset + row * PITCH <= y1:
-        column = 0
-        while x0 + offset + column * PITCH <= x1:
-            sites.append((x0 + offset + column * PITCH, y0 + offset + row * PITCH))
-            column += 1
-        row += 1
-    return sites
+    base_x = (x0 + x1) / 2 - VSS_OFFSET / 2 + offset
+    base_y = (y0 + y1) / 2 - VSS_OFFSET / 2 + offset
+    columns = [base_x + step * PITCH for step in range(-20, 21) if x0 <= base_x + step * PITCH <= x1]
+    rows = [base_y + step * PITCH for step in range(-20, 21) if y0 <= base_y + step * PITCH <= y1]
+    return [(x, y) for y in rows for x in columns]
 
 
 def main():

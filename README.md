@@ -6,10 +6,10 @@ soft reads on a 96-bit stream, runs an initialization pass and up to 15
 flooding update passes on eight lanes, and returns the hard symbols on a
 32-bit stream with a 16-bit status. An AXI4-Lite slave holds the iteration
 limit and the counters. The block is built on ASAP7 at 1.06 GHz with ten
-SRAM macros and about 67,000 placed cells, in Verilog, with
+SRAM macros and about 68,000 placed cells, in Verilog, with
 OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Placed layout, run r03](doc/layout.png)
+![Placed layout, run r05](doc/layout.png)
 
 The block is **not signed off**. It is placed at its full size and target
 clock, and the clock tree, routing and the whole sign-off run are still
@@ -22,13 +22,14 @@ open.
 | Function, bit-exact against the model | all bench runs | 10 of 10 runs pass | `signoff` bench, RTL |
 | Decode rate at 8 iterations | 2,654 cycles | 2,394 cycles | `FIGURE codeword_cycles`, workload run |
 | Update latency | 11 cycles | 4 cycles | latency unit bench, `UPDATE_LATENCY` |
-| Setup, SS, `func` | 0 ps | -12 ps (placed, ideal clocks) | run r03 |
-| Hold, FF | 0 ps | -13.7 ps (placed, ideal clocks) | run r03 |
-| Stage slack, update pipeline | 0 to 235.75 ps | not measured on the current netlist | stage-slack script |
-| Loads of a flop through buffers | 24 | not measured on the current netlist | fanout script |
-| SLVT share | 35% | 15.8% (placed) | run r03 |
+| Setup, SS, `func` | 0 ps | -5.9 ps (placed, ideal clocks) | run r05 |
+| Hold, FF | 0 ps | -14.3 ps (placed, ideal clocks) | run r05 |
+| Stage slack, update pipeline | 0 to 235.75 ps | 126.8 and 4.5 ps (placed) | stage-slack script, run r05 |
+| Loads of a flop through buffers | 24 | at most 24 (placed) | fanout script, run r05 |
+| SLVT share | 35% | 14.6% (placed) | run r05 |
+| Utilization and outline | 48%, 1.5:1 | 48.0%, 327.24 x 218.16 um core | floorplan check, run r05 |
 | Static IR drop | 2% per rail | not run | `signoff` ir |
-| Routing overflow | none | 0 (global-route estimate) | run r03 |
+| Routing overflow | none | 0 (global-route estimate) | run r04 |
 | RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage |
 | Mutants | 85% and 70% caught | passed (3 survivors) | `signoff` mutants |
 
