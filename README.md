@@ -33,7 +33,7 @@ open.
 | RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage |
 | Mutants | 85% and 70% caught | passed (3 survivors) | `signoff` mutants |
 
-Figures come from commit `5ad57c0` and the runs named in the table. The run
+Figures come from commit `71c8da1` and the runs named in the table. The run
 table is runs/runs.csv, with a record of each run that decided something.
 What is still open stands in signoff/pending.
 
