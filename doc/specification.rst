@@ -3,7 +3,7 @@ LDPC decoder block specification
 
 The block decodes a (2048, 1792) quasi-cyclic LDPC code over GF(16) with
 soft-reliability majority-logic passes. It is one of eight decoders in an SSD
-controller and is built on ASAP7 at 1.06 GHz, with about 50,000 placed cells
+controller and is built on ASAP7 at 1.06 GHz, with about 68,000 placed cells
 and ten SRAM macros. Soft reads come in on a stream at the west edge, decoded
 symbols leave on a stream at the east edge, and an AXI4-Lite slave at the north
 edge holds the iteration limit and the counters. The level name is
@@ -101,7 +101,10 @@ Processing order
 ----------------
 
 The block has eight update lanes. In cycle 8c + k of a pass, lane i handles
-symbol 64c + 8k + i, so a pass takes 256 cycles of reads. In block row r the
+symbol 64c + 8k + i, so a pass takes 256 cycles of reads. The lane count is
+the top-level parameter ``LANES``, and only 8 is built. With 4 lanes a pass
+would read for 512 cycles and a codeword at 8 iterations would take about
+4,700 cycles, well over the 2,654 that the rate target allows. In block row r the
 eight lanes then touch the window of checks (8k + s[r][c] + i) mod 64, eight
 consecutive checks that start anywhere in the row. A block column covers all
 64 checks of every row, so consecutive block columns hit the same checks
@@ -207,10 +210,13 @@ Floorplan
 The outline is a rectangle 1.5 times as wide as it is high, at 48%
 utilization counted as synthesized cells plus macros over the core. The eight
 vector macros take 8 x 33.25 x 84 = 22,344 um2 and the two soft-read macros
-2 x 16.72 x 84 = 2,809 um2, so 25,153 um2 of macros. With about 10,000 um2 of
-cells that asks for a core of about 73,200 um2, or 331 x 221 um. The flow
-settings hold the figure computed from the first synthesis, and it is fixed at
-RTL freeze.
+2 x 16.72 x 84 = 2,809 um2, so 25,153 um2 of macros. The plan assumed about
+10,000 um2 of cells and a core of about 331 x 221 um. The synthesis of the
+current RTL gives 9,140 um2 of cells (68,793 cells, at their LEF sizes), so
+34,293 um2 in all and a core of 34,293 / 0.48 = 71,444 um2. Rounded to the
+placement grid that is 6,060 sites by 808 rows, a core of 327.24 x 218.16 um
+at 48.0%, inside a die of 348.84 x 239.76 um with a 10.8 um margin for the
+pins. The outline is fixed at RTL freeze.
 
 Each vector pair is a tile. Its two macros face each other, the left one
 mirrored so both pin edges face the gap, with the pair's two lanes in a
