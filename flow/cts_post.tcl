@@ -161,7 +161,7 @@ lassign [register_latencies axi_clk] axi_latencies axi_means
 set gap [expr {[dict get $clk_means slow] - [dict get $axi_means slow]}]
 
 # One buffer gives the step, then the rest go in at once, and the last
-# ones are trimmed or added one at a time.
+# ones are added one at a time.
 proc delay_axi_root {count} {
   upvar root root delay_cell delay_cell location location added added
   for {set i 0} {$i < $count} {incr i} {
@@ -199,7 +199,8 @@ estimate_parasitics -placement
 clock_report $::env(REPORTS_DIR)/4_clock_pre_repair.rpt
 
 # Repair at both corners
-repair_timing_helper
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,7 +5,7 @@
 set_wire_rc -clock -layer M5
 
 # The builder ends its H-tree at the design's fanout limit, 15 by default.
-# Leaves of 15 flops spread along an SRAM's pin edge had 150 ps of slew
+# Leaves of 16 flops spread along an SRAM's pin edge had up to 175 ps of slew
 # (run r03), so the limit is 8 while the tree is built. cts_post.tcl lifts it.
 set_max_fanout 8 [current_design]
 

@@ -7,6 +7,10 @@ own, while run r04 went through synthesis and placement. All figures below
 are from ``4_clock_pre_repair.rpt`` or from a tree built alone on that
 database, with parasitics estimated from placement and M5 for clock wires.
 
+.. figure:: img/r03_cts.png
+
+   r03-cts: the first tree on the r03 placement, before repair.
+
 First tree
 ----------
 
@@ -81,7 +85,34 @@ of 8, which ``cts_post.tcl`` lifts before repair. The spread at the slow
 corner fell from 167 to 114 ps and the pins over 60 ps from 541 to 95. A
 limit of 6 gave no fewer slow pins and 60% more buffers.
 
+The batch variant of the SRAM hook-up (all ten SRAMs moved together, one
+parasitic estimate a round) was tried on the first r03 tree. It took 254 s
+against 10 to 16 minutes, but two pairs of SRAMs ended on the same source,
+and four SRAMs came out 44 to 68 ps ahead at SS, so the flow keeps the one
+SRAM at a time version.
+
+Routing ahead of r04
+--------------------
+
+The first tree before repair (SRAM clocks not yet hung) was taken on to
+routing to find the routing problems before r04 got there. Global routing,
+with the incremental repair skipped, had no overflow (M3 17.8%, M7 0.03%)
+and took 9 min 47 s, most of it in pin access. The antenna repair ran and
+found nothing to repair, since ASAP7's technology LEF has no antenna rules::
+
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [INFO ANT-0002] Found 0 net violations.
+
+Detailed routing on 6 threads reached 30% of its first pass in 10 min 32 s
+with 21.7 GB, and was stopped there, because two routers at once would
+have passed the 40 GB that the machine allows us. Fill, the final report
+and the GDS were then run on the global route alone
+(``SKIP_DETAILED_ROUTE=1``). The stream took 11 s and kept the fakeram
+cells empty under ``GDS_ALLOW_EMPTY``, since they have no layout. Its GDS
+has no signal routing, so ``gds_vias.py`` fails on it, as it should.
+
 Unchecked: the 95 remaining pins still break the 60 ps limit at the slow
-corner. The limit holds at the typical corner, which was not measured on
-this tree. The SRAM hook-up takes four trials for some SRAMs, and each
+corner. On run r04's tree, loaded with the typical Liberty alone, the
+worst clock pin read 102.5 ps and 77 pins were over 60 ps, so the limit is
+not met yet. The SRAM hook-up takes up to four trials for an SRAM, and each
 trial costs a full parasitic estimate (10 s).

@@ -4,3 +4,6 @@ r02,first synthesis (65012 instances),detailed placement,-738.3,-858745.2,-169.9
 r03,second synthesis (68022 instances),detailed placement,-12.0,-78.7,176.7,0.0,-13.7,0,not routed,67287,9739,50.5,15.8,own scan enable tree; ci-flow passed
 r04,third synthesis (68028 instances),detailed placement,11.4,0.0,179.4,0.0,-14.3,0,not routed,67254,9736,50.5,15.8,per-lane soft-read selects; stage slack passed; fanout 149 outputs over 24; floorplan check fails utilization (49.4% against 48 +- 1)
 r05,fourth synthesis (68793 cells),detailed placement,-5.9,-16.1,143.6,0.0,-14.3,not run,not routed,68172,9935,49.1,14.6,copies sized by mapped loads; outline recomputed (327.24 x 218.16 um); fanout and stage slack pass
+r03-cts,second synthesis (68022 instances),clock tree (first tree; hold repair stopped),0.5,,,,-102.5,,not routed,,,,,tree trials on the r03 placement; clk spread 167 ps at SS; 541 clock pins over 60 ps; 11701 hold violations before repair
+r04,third synthesis (68028 instances),clock tree,8.9,0.0,187.2,0.0,-78.6,,not routed,82596,11240,52.7,13.0,balanced levels and fanout limit 8; 12564 hold buffers and RSZ-0064; SRAMs 87 to 154 ps ahead at SS and 44 to 83 at FF; clock pins over 60 ps: 93 at SS and 77 at TT
+r04,third synthesis (68028 instances),global route,,,,,,0,not routed,,,,,incremental repair skipped; M3 18.5% and M7 0.02%; antenna repair found 0 violations (no rules)
