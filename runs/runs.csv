@@ -7,3 +7,4 @@ r05,fourth synthesis (68793 cells),detailed placement,-5.9,-16.1,143.6,0.0,-14.3
 r03-cts,second synthesis (68022 instances),clock tree (first tree; hold repair stopped),0.5,,,,-102.5,,not routed,,,,,tree trials on the r03 placement; clk spread 167 ps at SS; 541 clock pins over 60 ps; 11701 hold violations before repair
 r04,third synthesis (68028 instances),clock tree,8.9,0.0,187.2,0.0,-78.6,,not routed,82596,11240,52.7,13.0,balanced levels and fanout limit 8; 12564 hold buffers and RSZ-0064; SRAMs 87 to 154 ps ahead at SS and 44 to 83 at FF; clock pins over 60 ps: 93 at SS and 77 at TT
 r04,third synthesis (68028 instances),global route,,,,,,0,not routed,,,,,incremental repair skipped; M3 18.5% and M7 0.02%; antenna repair found 0 violations (no rules)
+r05-cts,fourth synthesis (68793 cells),clock tree,-28.5,-28.5,132.7,0.0,-71.3,not run,not routed,82814,11397,51.2,12.1,hold repair stopped at -70 ps (6096 buffers); scan shifts across branches; 173 ps spread at SS
