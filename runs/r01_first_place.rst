@@ -54,3 +54,13 @@ are only indicative.
 
 Unchecked: the run used the synthesized netlist from before a later RTL
 change (the current RTL did not elaborate at the time of the run).
+
+Lane count
+----------
+
+The first synthesis gave 66,089 cells with eight lanes, and r01 placed
+63,613. Four lanes would roughly halve the lanes' 30,000 cells and the check
+store's window logic, but a pass would then read for 512 cycles and a
+codeword at 8 iterations would take about 4,700 cycles, against the 2,654
+that the rate target allows. ``LANES`` therefore stays at 8, the only value
+the RTL builds, and the block is larger than the planned 50,000 cells.
