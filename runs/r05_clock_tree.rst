@@ -51,5 +51,19 @@ Next
 The scan chains should be stitched again after the tree, by clock branch, so
 that each shift runs between flops on one branch, and the spread of the
 tree itself must come down before hold repair. The port registers need to
-sit nearer the mean arrival. The global route and detailed route of r05
-have not been judged yet.
+sit nearer the mean arrival.
+
+Global route
+------------
+
+The global route of the r05 tree had no overflow, with M3 the busiest
+layer and M7 almost unused::
+
+    M2             1600447        275843           17.24%             0 /  0 /  0
+    M3             2030723        366539           18.05%             0 /  0 /  0
+    M7              963487           612            0.06%             0 /  0 /  0
+    Total          9278349       1075184           11.59%             0 /  0 /  0
+
+Its repair began at -29.6 ps of setup (SS, global-route parasitics) and had
+reached -20.1 ps when the session's work stopped; the repaired database and
+the detailed route were not judged.

@@ -8,3 +8,4 @@ r03-cts,second synthesis (68022 instances),clock tree (first tree; hold repair s
 r04,third synthesis (68028 instances),clock tree,8.9,0.0,187.2,0.0,-78.6,,not routed,82596,11240,52.7,13.0,balanced levels and fanout limit 8; 12564 hold buffers and RSZ-0064; SRAMs 87 to 154 ps ahead at SS and 44 to 83 at FF; clock pins over 60 ps: 93 at SS and 77 at TT
 r04,third synthesis (68028 instances),global route,,,,,,0,not routed,,,,,incremental repair skipped; M3 18.5% and M7 0.02%; antenna repair found 0 violations (no rules)
 r05-cts,fourth synthesis (68793 cells),clock tree,-28.5,-28.5,132.7,0.0,-71.3,not run,not routed,82814,11397,51.2,12.1,hold repair stopped at -70 ps (6096 buffers); scan shifts across branches; 173 ps spread at SS
+r05-grt,fourth synthesis (68793 cells),global route,-29.6,-51777.2,not run,not run,not run,0,not routed,84374 nets,not run,not run,not run,overflow 0 (M3 18.1%); setup repair after global route not finished

@@ -32,7 +32,7 @@ routing and the whole sign-off run are still open.
 | SLVT share | 35% | 14.6% (placed) | run r05 |
 | Utilization and outline | 48%, 1.5:1 | 48.0%, 327.24 x 218.16 um core | floorplan check, run r05 |
 | Static IR drop | 2% per rail | not run | `signoff` ir |
-| Routing overflow | none | 0 (global-route estimate) | run r04 |
+| Routing overflow | none | 0 (global route after the clock tree) | run r05 |
 | RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage |
 | Mutants | 85% and 70% caught | passed (3 survivors) | `signoff` mutants |
 
