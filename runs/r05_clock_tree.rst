@@ -65,5 +65,5 @@ layer and M7 almost unused::
     Total          9278349       1075184           11.59%             0 /  0 /  0
 
 Its repair began at -29.6 ps of setup (SS, global-route parasitics) and had
-reached -20.1 ps when the session's work stopped; the repaired database and
+reached -20.1 ps when this record was written; the repaired database and
 the detailed route were not judged.
