@@ -15,6 +15,18 @@ the LDPC decoder block). This document covers the algorithm, the processing
 order, the memories, the pipeline, clocking, scan, the floorplan and the
 targets.
 
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass of the layout on: the files under
+``rtl/`` as they stood for synthesis run r05, which every later run builds
+from. A change to them after the freeze needs a reason from a report, a
+review or a failing test, and names it in its commit. The frozen outline is
+a die of 348.84 x 239.76 um and a core of 327.24 x 218.16 um, at 48.0%
+utilization of synthesized cells (9,140 um2) and macros (25,153 um2) over
+the core (see Floorplan). Coverage of the RTL by the bench (90% of lines and
+branches at least) runs in the project's test command from the freeze on.
+
 Code
 ----
 
@@ -197,7 +209,9 @@ Scan
 Full scan uses 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), balanced
 to within a few flops. ASAP7 has no scan twin of the flop that synthesis maps
 to, so our scan script swaps each flop for ``SDFH`` after the floorplan and
-stitches the chains by location after global placement. ``SDFH`` has only an
+stitches the chains by location after global placement. Once the clock tree
+is built, each chain keeps its flops and its ends but takes its flops leaf by
+leaf of the tree, so that most shifts run between flops on one clock leaf. ``SDFH`` has only an
 inverted output, so the chains invert. The reset synchronizer flops stay out of
 the chains. A chain that passes from the ``clk`` tree to the ``axi_clk`` tree
 gets a lockup latch. The RTL instantiates clock gates (``clock_gate``, an ICG

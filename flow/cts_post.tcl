@@ -1,4 +1,5 @@
-# SRAM clocks, axi_clk root delay and timing repair after the tree (POST_CTS_TCL)
+# Gated branches, SRAM clocks, axi_clk root delay, clock pins, port
+# registers, scan order and timing repair after the tree (POST_CTS_TCL)
 
 source $::env(LDPC_FLOW_DIR)/clock_report.tcl
 
@@ -13,6 +14,98 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Gated branches at the mean arrival
+#
+# The builder balances the branches behind the RTL's clock gates against
+# the free registers only coarsely: in run r05 the registers behind a gate
+# saw the edge up to 90 ps (FF) before the free ones, and most shift paths
+# between the two missed hold. Each gate whose registers arrive early on
+# average gets delay buffers at its clock pin, first by a guessed step and
+# then by the step that each gate showed.
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[is_register $inst]} {
+        lappend found [get_full_name [get_cells [$inst getName]]]
+      }
+    }
+  }
+  return $found
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_registers {}
+foreach gate $gates {
+  dict set gate_registers $gate [gated_registers $gate]
+}
+set gate_step {}
+set gate_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  lassign [register_latencies clk] clk_latencies clk_means
+  set inserted 0
+  foreach gate $gates {
+    set registers [dict get $gate_registers $gate]
+    set mean [mean_of $clk_latencies $registers]
+    if {[llength $mean] == 0} {
+      continue
+    }
+    set gap [expr {[dict get $clk_means slow] - [dict get $mean slow]}]
+    if {[dict exists $gate_step $gate]} {
+      lassign [dict get $gate_step $gate] last_gap last_count
+      if {$last_count > 0 && $last_gap > $gap} {
+        dict set gate_step $gate [list $gap 0 [expr {($last_gap - $gap) / $last_count}]]
+      }
+    }
+    set step 18e-12
+    if {[dict exists $gate_step $gate] && [llength [dict get $gate_step $gate]] == 3} {
+      set step [lindex [dict get $gate_step $gate] 2]
+    }
+    set count [expr {int(floor(($gap + $step / 2) / $step))}]
+    if {$round == 0} {
+      set count [expr {max(0, $count - 1)}]
+    }
+    if {$gap < 12e-12 || $count <= 0} {
+      dict set gate_step $gate [list $gap 0 $step]
+      continue
+    }
+    lassign [$gate getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list "[$gate getName]/CLK"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "gate_clock_delay" -net_name "gate_clock_delay"
+    }
+    dict set gate_step $gate [list $gap $count]
+    incr inserted $count
+  }
+  incr gate_buffers $inserted
+  estimate_parasitics -placement
+  if {$inserted == 0} {
+    break
+  }
+}
+lassign [register_latencies clk] clk_latencies clk_means
+set spread {}
+foreach corner {slow fast} {
+  set values [lmap v [dict values $clk_latencies] {dict get $v $corner}]
+  lappend spread [ps [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+utl::info FLW 960 "[llength $gates] clock gates, $gate_buffers delay buffers at their clock pins; clk spread [lindex $spread 0] ps at SS, [lindex $spread 1] at FF"
 
 # SRAM clocks
 #
@@ -54,7 +147,9 @@ foreach inst [$block getInsts] {
 }
 lassign [register_latencies clk] clk_latencies clk_means
 set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set sram_target 100e-12
+# 105 ps at SS keeps the FF offset clear of its 35 ps floor, which came to
+# 36.8 ps for a 102 ps SS offset in run r05.
+set sram_target 105e-12
 set sram_window 12e-12
 
 # Delay of the local buffer and the wire to it, in ps, first guessed and
@@ -90,7 +185,7 @@ foreach sram $srams {
   set best ""
   set best_error 1.0
   set tried {}
-  for {set trial 0} {$trial < 4} {incr trial} {
+  for {set trial 0} {$trial < 6} {incr trial} {
     set choice ""
     set choice_error 1e9
     foreach inst $tree_buffers {
@@ -128,7 +223,30 @@ foreach sram $srams {
     estimate_parasitics -placement
   }
   lappend used_sources [[$best getFirstOutput] getInst]
+
+  # No tree buffer lies late enough for some SRAMs (two of pair 2 were
+  # 140 ps ahead in run r05): delay cells behind the local buffer take up
+  # the rest, one at a time, while the FF offset stays above 45 ps.
   set arrival [pin_arrival $sram_name/clk clk]
+  set delays 0
+  while {$delays < 6} {
+    set ahead_slow [expr {[dict get $near slow] - [dict get $arrival slow]}]
+    set ahead_fast [expr {[dict get $near fast] - [dict get $arrival fast]}]
+    if {$ahead_slow <= $sram_target + $sram_window || $ahead_fast < 45e-12} {
+      break
+    }
+    lassign [$local getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$local_net getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name "[$local getName]_delay" -net_name "[$local getName]_delay"
+    set local_net [[$sram findITerm clk] getNet]
+    estimate_parasitics -placement
+    set arrival [pin_arrival $sram_name/clk clk]
+    incr delays
+  }
+  if {$delays > 0} {
+    utl::info FLW 968 "$sram_name: $delays delay buffers behind its local buffer"
+  }
   utl::info FLW 964 [format "%s from %s, %s ps ahead at SS, %s ps at FF, of %d registers" \
     $sram_name [$best getName] \
     [ps [expr {[dict get $near slow] - [dict get $arrival slow]}]] \
@@ -189,6 +307,130 @@ utl::info FLW 965 [format "axi_clk root delayed by %d buffers, mean %s ps agains
   $added [ps [dict get $axi_means slow]] [ps [dict get $clk_means slow]] \
   [ps [dict get $axi_means fast]] [ps [dict get $clk_means fast]]]
 
+# Clock pins with slow edges
+#
+# Some gated nets reach registers spread over a whole lane, and the builder
+# ends them on H-tree buffers of four registers each, whose wires are long:
+# 186 clock pins were over 60 ps with the slow corner loaded in run r05,
+# on 57 such nets. Registers of one net that lie within a 10 um square get
+# a buffer of their own beside them.
+proc slow_clock_pins {limit} {
+  set found {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![regexp {^(SDF|DFF|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $limit} {
+      lappend found [get_full_name $pin]
+    }
+  }
+  return $found
+}
+proc db_iterm {name} {
+  return [sta::sta_to_db_pin [get_pins $name]]
+}
+set groups {}
+foreach name [slow_clock_pins 45.0] {
+  set iterm [db_iterm $name]
+  lassign [[$iterm getInst] getLocation] x y
+  set key [list [[$iterm getNet] getName] [expr {$x / (10 * $dbu)}] [expr {$y / (10 * $dbu)}]]
+  dict lappend groups $key $name
+}
+set index 0
+dict for {key pins} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach name $pins {
+    lassign [[[db_iterm $name] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+    -buffer_name "clock_pin_buffer_$index" -net_name "clock_pin_buffer_$index"
+  incr index
+}
+estimate_parasitics -placement
+utl::info FLW 969 "$index buffers for clock pins over 45 ps at SS; [llength [slow_clock_pins 60.0]] pins over 60 ps after them"
+
+# Port registers near the mean arrival
+#
+# Port budgets count from the mean arrival, so a port register far from it
+# eats into the outside budget: in run r05, 28 were more than 30 ps off at
+# SS. A late one moves up to the net that feeds its leaf buffer, an early
+# one gets a buffer at its clock pin, and either change stays only if it
+# brings the register nearer the mean at both corners.
+# All changes go in at once and are judged on one estimate, since each
+# estimate of the whole block takes about 10 s.
+proc off_mean {reg means} {
+  set arrival [pin_arrival $reg/CLK clk]
+  return [expr {max(abs([dict get $arrival slow] - [dict get $means slow]), \
+                    abs([dict get $arrival fast] - [dict get $means fast]))}]
+}
+lassign [register_latencies clk] clk_latencies clk_means
+set changes {}
+set index 0
+foreach reg [port_registers] {
+  if {![dict exists $clk_latencies $reg]} {
+    continue
+  }
+  set worst [off_mean $reg $clk_means]
+  if {$worst <= 20e-12} {
+    continue
+  }
+  set pin [db_iterm $reg/CLK]
+  set leaf [$pin getNet]
+  set arrival [pin_arrival $reg/CLK clk]
+  if {[dict get $arrival slow] > [dict get $clk_means slow]} {
+    set driver [lindex [lmap t [$leaf getITerms] {expr {[$t isOutputSignal] ? $t : [continue]}}] 0]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    $pin disconnect
+    $pin connect [[[$driver getInst] findITerm A] getNet]
+    lappend changes [list $reg $worst moved $leaf]
+  } else {
+    set name "port_clock_delay_$index"
+    incr index
+    lassign [[$pin getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $reg/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name $name
+    lappend changes [list $reg $worst delayed $leaf]
+  }
+}
+estimate_parasitics -placement
+set moved 0
+set delayed 0
+set undone 0
+foreach change $changes {
+  lassign $change reg worst kind leaf
+  if {[off_mean $reg $clk_means] < $worst} {
+    incr $kind
+    continue
+  }
+  set pin [db_iterm $reg/CLK]
+  if {$kind eq "delayed"} {
+    set buffer_net [$pin getNet]
+    set buffer_inst [[$buffer_net getFirstOutput] getInst]
+    $pin disconnect
+    $pin connect $leaf
+    odb::dbInst_destroy $buffer_inst
+    odb::dbNet_destroy $buffer_net
+  } else {
+    $pin disconnect
+    $pin connect $leaf
+  }
+  incr undone
+}
+estimate_parasitics -placement
+utl::info FLW 970 "port registers: $moved moved up the tree, $delayed delayed, $undone changes undone"
+
+# Scan chains in tree order
+source $::env(LDPC_FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Constraints against the built tree
 #
 # SDC_FILE is erased by this stage, so the flow SDC comes under its own
@@ -199,8 +441,21 @@ estimate_parasitics -placement
 clock_report $::env(REPORTS_DIR)/4_clock_pre_repair.rpt
 
 # Repair at both corners
+#
+# One call visits each hold endpoint once; in run r05 it stopped at -70 ps.
+# Further hold passes run while they gain.
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -verbose
+for {set pass 0} {$pass < 3} {incr pass} {
+  set before [worst_slack -min]
+  if {$before >= $::env(HOLD_SLACK_MARGIN)} {
+    break
+  }
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  if {[worst_slack -min] <= $before + 1.0} {
+    break
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,0 +1,133 @@
+# Timing ECO on the routed database: ECO_IN in, ECO_OUT out
+#
+# The last setup and hold misses of a routed run are mended here rather
+# than by another run of the flow. Parasitics are sign-off's own extraction
+# when ECO_SPEF_DIR names it (CORNER.spef for each corner), else an OpenRCX
+# extraction of ECO_IN. Only new and resized cells move: the rest are locked
+# around legalization. Nets whose pins changed or moved lose their wires
+# and are routed again, incrementally, in global and detailed routing.
+# ECO_HOLD_MARGIN and ECO_SETUP_MARGIN are in ps.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(LDPC_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+
+proc read_parasitics {} {
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach corner $::env(CORNERS) {
+      set path $::env(ECO_SPEF_DIR)/$corner.spef
+      if {![file exists $path]} {
+        utl::error FLW 981 "no parasitics for corner $corner at $path"
+      }
+      read_spef -corner $corner $path
+    }
+    return "sign-off's extraction"
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set path $::env(RESULTS_DIR)/eco_extracted.spef
+  write_spef $path
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $path
+  }
+  return "OpenRCX extraction of the input"
+}
+
+proc slack_line {tag} {
+  foreach corner $::env(CORNERS) {
+    utl::info FLW 982 [format "%s, %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $tag $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+}
+
+set source [read_parasitics]
+utl::info FLW 983 "parasitics from $source"
+slack_line "before the ECO"
+
+# Fill comes out, so that buffers find room
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+utl::info FLW 984 "removed $fillers fill cells"
+
+# Where every cell stands, and on what master, before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of new, resized or moved cells lose their wires
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+      [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 985 "$changed cells new, resized or moved; [dict size $touched] nets to route again"
+
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Fill again, and every new cell on the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+  utl::error FLW 986 "unrouted nets after the ECO"
+}
+write_db $::env(ECO_OUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
+
+# Slack on the new wires, by the same kind of extraction as before
+unset -nocomplain ::env(ECO_SPEF_DIR)
+read_parasitics
+slack_line "after the ECO"
