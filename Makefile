@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place ci-flow cts route final gds clean-flow
+.PHONY: synth floorplan place ci-flow cts route final gds eco clean-flow
 
 synth:
 	$(ORFS) synth
@@ -43,6 +43,19 @@ gds:
 # newer upstream: restart-cts, restart-5_1_grt, restart-5_2_route, ...
 restart-%:
 	$(ORFS) do-$*
+
+# Timing ECO on the routed and filled database. The flow's own 6_1_fill.odb
+# is kept as 6_1_fill_flow.odb, the ECO writes 6_1_fill.odb, and the final
+# report, netlist and GDS are made again from it. ECO_SPEF_DIR may name the
+# parasitics of a sign-off run (CORNER.spef).
+ECO_SPEF_DIR ?=
+eco:
+	test -f $(RESULTS)/6_1_fill_flow.odb || cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill_flow.odb
+	test -f $(RESULTS)/6_1_fill_flow.sdc || cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill_flow.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_IN=$(RESULTS)/6_1_fill_flow.odb ECO_OUT=$(RESULTS)/6_1_fill.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	$(ORFS) do-6_report
+	$(ORFS) do-gds
 
 # Through global placement, then the checks that must stop a landing
 ci-flow:
@@ -108,7 +121,8 @@ SIGNOFF_SCRIPTS := \
 	"python3 signoff/scripts/floorplan_check.py $(RESULTS)/3_place.odb" \
 	"python3 signoff/scripts/scan_shift.py $(FINAL_V)" \
 	"tests/unit/run.sh" \
-	"tests/fourstate/run.sh"
+	"tests/fourstate/run.sh" \
+	"python3 tests/fourstate/netlist.py $(FINAL_V)"
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 || true

@@ -442,8 +442,9 @@ clock_report $::env(REPORTS_DIR)/4_clock_pre_repair.rpt
 
 # Repair at both corners
 #
-# One call visits each hold endpoint once; in run r05 it stopped at -70 ps.
-# Further hold passes run while they gain.
+# One call visits each hold endpoint once; in run r05 it stopped at -70 ps,
+# on the SI pins of copy registers. A second pass mended them in run r06
+# (+12.6 ps at FF), so further passes run while they gain.
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -verbose
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -455,6 +456,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {[worst_slack -min] <= $before + 1.0} {
     break
   }
+}
+# What the passes leave gets buffers of its own
+if {[worst_slack -min] < 0} {
+  source $::env(LDPC_FLOW_DIR)/hold_fix.tcl
+  hold_fix $::env(HOLD_SLACK_MARGIN)
+  estimate_parasitics -placement
 }
 detailed_placement
 check_placement -verbose

@@ -71,6 +71,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+source $::env(LDPC_FLOW_DIR)/hold_fix.tcl
+if {[worst_slack -min] < 0} {
+  hold_fix $hold_margin
+}
 
 # Only new and resized cells move in legalization
 set locked {}
