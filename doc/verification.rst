@@ -175,6 +175,12 @@ valid outputs to be known, and the B and R responses to be known whenever their
 valid is high. It sends only 8 soft-read beats, so ``dec_valid`` stays low and
 the decoded data is not judged. It exits non-zero on any unknown value.
 
+``tests/fourstate/netlist.py NETLIST.v`` runs the same bench on a gate
+netlist written by OpenROAD, with the cell models of the scan shift check
+(below) and the macro models, and passes only on the bench's PASS line. On a
+netlist of the r05 tree with the chains restitched (79,312 cells) it passed
+in 25 s; ``make signoff`` runs it on the final netlist.
+
 Seen failing
 ------------
 
@@ -209,6 +215,7 @@ B valid raised on the W handshake alone         ``axi``: response without an acc
 One trace bit flipped                           ``tb_check_trace``: pass block 3 never matched
 Latency limit lowered to 3 in a scratch copy    ``tb_update_latency``: 4 cycles, limit 3
 Reset of the B valid register removed           four-state run: ``s_axi_bvalid`` unknown
+Core reset synchronizer reading an unknown      netlist four-state run: 80 of 80 core cycles unknown
 =============================================== ==========================================================
 
 The RTL changes were made one at a time in scratch copies of the design.

@@ -101,6 +101,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# First full pass: detailed routing stops after its first iteration, so that
+# sign-off reads a routed, not yet clean, layout within one working session.
+# With the full 64 iterations on 8 threads, run r06 took 60 minutes for the
+# first (26,447 violations, most of them end-of-line keep-outs on M2) and was
+# at 15,301 after 70% of the second when it was stopped.
+export DETAILED_ROUTE_END_ITERATION = 1
+
 # The fakeram macros have no layout, so the GDS keeps them as empty cells.
 export GDS_ALLOW_EMPTY = fakeram.*
 

@@ -1,0 +1,89 @@
+r06: first full pass, clock tree to sign-off
+============================================
+
+Run r06 takes the placed database of run r05 (same RTL, netlist and
+placement) through the clock tree, routing, fill and the GDS, and then
+through the whole sign-off run in both modes. The clock-tree hooks are those
+of commit ``633a316``: gated branches delayed to the mean arrival, the SRAM
+clocks aimed at 105 ps ahead, clock-pin buffers, port registers moved
+toward the mean, and the scan chains taken leaf by leaf of the built tree.
+Every stage ran on 8 threads.
+
+Clock tree
+----------
+
+The stage took 34 minutes, 20 of them in the SRAM hook-up (six trials an
+SRAM, each with a parasitic estimate of the whole block) and 12 in repair.
+Figures from ``4_clock.rpt`` and the flow log, with propagated clocks and
+parasitics estimated from placement:
+
+=================================  ================  ================
+Figure                             SS                FF
+=================================  ================  ================
+clk insertion, mean (ps)           446.1             272.2
+clk insertion, range (ps)          408.0 to 503.2    250.4 to 316.1
+axi_clk insertion, mean (ps)       463.4             258.8
+SRAMs ahead of their flops (ps)    101.9 to 135.1    55.4 to 75.5
+Port registers over 30 ps off      2 (worst 34.6)    2 (worst 32.2)
+Setup WNS after repair (ps)        +0.3              +148.6
+Hold WNS after repair (ps)         +14.9             +12.6
+=================================  ================  ================
+
+Against r05 (``r05_clock_tree.rst``): the ``clk`` spread fell from 173 to
+95 ps at SS, the hold misses are gone (r05: -71.3 ps at SS, -63.6 ps at FF),
+the port registers over 30 ps fell from 28 to 2, and the worst clock pin
+slew with the slow corner loaded fell from 140.4 ps (185 pins over 60 ps)
+to 95.2 ps (2 pins).
+
+What each hook did (flow log)::
+
+    [INFO FLW-0960] 96 clock gates, 31 delay buffers at their clock pins; clk spread 94.1 ps at SS, 47.9 at FF
+    [INFO FLW-0965] axi_clk root delayed by 21 buffers, mean 444.6 ps against clk 444.9 ps at SS, 250.2 against 271.5 at FF
+    [INFO FLW-0969] 258 buffers for clock pins over 45 ps at SS; 0 pins over 60 ps after them
+    [INFO FLW-0970] port registers: 3 moved up the tree, 0 delayed, 0 changes undone
+    [INFO FLW-0977] scan chains by clock leaf: 11089 clk flops, leaf changes along the chains 9458 before and 2548 after, 19 buffers removed
+    [INFO RSZ-0046] Found 10901 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 10570 hold buffers.
+    [INFO RSZ-0046] Found 1588 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2931 hold buffers.
+
+The first hold pass still found 10,901 endpoints under the 20 ps margin,
+almost all of them shift paths whose slack lay between 0 and 20 ps, and it
+left the SI pins of copy registers at -39.5 ps (RSZ-0064) as in r05; the
+second pass mended them. The 13,501 hold buffers are the price of the 20 ps
+margin on every shift path: with the chains in leaf order the unrepaired
+worst hold was -56 ps against -106 ps in r05.
+
+Three things came out worse than planned:
+
+- The SRAMs were 93 to 114 ps ahead at SS when each was hung, but 102 to
+  135 ps in the final report: the clock-pin buffers, placed after the
+  SRAMs, delayed registers next to them. Four SRAMs are over the plan's
+  120 ps (pair 1 macro 1 at 135.1 ps); all are at least 55 ps ahead at FF.
+  The clock-pin step belongs before the SRAM step.
+- The three port registers that moved up the tree went onto trunk nets,
+  and two of their clock pins are the two over 60 ps at SS (95.2 ps). The
+  move should be refused when it costs slew.
+- ``u_sr_ingress/data_pin[19]`` is still 34.6 ps from the mean at SS.
+
+Cells rose from 68,172 to 84,815 (the tree with its delay and clock-pin
+buffers, and 13,501 hold buffers), the cell area to 11,548 um2 (51.4% with macros) and
+the SLVT share fell to 11.8%.
+
+Global route
+------------
+
+The global route took 17 minutes, 8 of them in pin access. No overflow,
+M2 the busiest layer, M7 almost unused (the reserved tracks are blocked)::
+
+    M2             1600447        288706           18.04%             0 /  0 /  0
+    M3             2030723        346970           17.09%             0 /  0 /  0
+    M4             1557894        251681           16.16%             0 /  0 /  0
+    M5             1742979         71074            4.08%             0 /  0 /  0
+    M6             1382819        121773            8.81%             0 /  0 /  0
+    M7              963487           820            0.09%             0 /  0 /  0
+    Total          9278349       1081024           11.65%             0 /  0 /  0
+
+Repair after the global route, with global-route parasitics, ended at setup
++0.5 ps (SS) after 3 resizes and 1 buffer, and added 362 hold buffers for
+393 endpoints under the 20 ps margin; 85,203 cells.
