@@ -101,8 +101,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# First full pass: detailed routing stops after its first iteration, so that
-# sign-off reads a routed, not yet clean, layout within one working session.
+# First full pass: detailed routing stops after its iterations 0 and 1 (the
+# router counts the last iteration inclusively), so that sign-off reads a
+# routed, not yet clean, layout within one working session.
 # With the full 64 iterations on 8 threads, run r06 took 60 minutes for the
 # first (26,447 violations, most of them end-of-line keep-outs on M2) and was
 # at 15,301 after 70% of the second when it was stopped.
