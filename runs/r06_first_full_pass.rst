@@ -87,3 +87,25 @@ M2 the busiest layer, M7 almost unused (the reserved tracks are blocked)::
 Repair after the global route, with global-route parasitics, ended at setup
 +0.5 ps (SS) after 3 resizes and 1 buffer, and added 362 hold buffers for
 393 endpoints under the 20 ps margin; 85,203 cells.
+
+Detailed route
+--------------
+
+With the flow's 64 iterations on 8 threads, the first iteration took 60
+minutes and left 26,447 markers, most of them end-of-line keep-outs and
+shorts on M2; the second was at 15,301 after 70% of the die when the run was
+stopped, since the whole route would not have ended in time for sign-off.
+The route was run again on 14 threads with ``DETAILED_ROUTE_END_ITERATION =
+1``, which the router counts inclusively, so iterations 0 and 1 ran: 99
+minutes and 37.2 GB at the peak. It left 4,217 markers::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Corner Spacing       0      0      0      0      0      1      0      0      0      0
+    CutSpcTbl            0      0      0      0     83      0     43      0      3      0
+    EOL                  0    370      0     50      0     29      0      4      0      1
+    Metal Spacing       28     99      0    595      0     81      0     19      0      2
+    Recheck             14    201      0    142      0     20      0      1      0      0
+    Short                0    223      3    114      0     47      0      1      0      0
+    eolKeepOut           0   1704      0    190      0    131      0     15      0      3
+
+The later iterations, which rip up only around the markers, were not run.

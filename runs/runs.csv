@@ -9,3 +9,5 @@ r04,third synthesis (68028 instances),clock tree,8.9,0.0,187.2,0.0,-78.6,,not ro
 r04,third synthesis (68028 instances),global route,,,,,,0,not routed,,,,,incremental repair skipped; M3 18.5% and M7 0.02%; antenna repair found 0 violations (no rules)
 r05-cts,fourth synthesis (68793 cells),clock tree,-28.5,-28.5,132.7,0.0,-71.3,not run,not routed,82814,11397,51.2,12.1,hold repair stopped at -70 ps (6096 buffers); scan shifts across branches; 173 ps spread at SS
 r05-grt,fourth synthesis (68793 cells),global route,-29.6,-51777.2,not run,not run,not run,0,not routed,84374 nets,not run,not run,not run,overflow 0 (M3 18.1%); setup repair after global route not finished
+r06-cts,fourth synthesis (68793 cells),clock tree,0.3,0.0,148.6,0.0,12.6,not run,not routed,84815,11548,51.4,11.8,flow log after repair (placement parasitics); gated branches at the mean; chains in leaf order; clk spread 95 ps at SS; 13501 hold buffers in two passes; stage_report in a fresh session reads setup -13.4 ps SS
+r06-grt,fourth synthesis (68793 cells),global route,0.5,,,,20.0,0,not routed,85203,11580,51.5,11.8,flow log after repair with global-route parasitics; 362 hold buffers; M2 18.0% M3 17.1% M7 0.09%

@@ -11,10 +11,12 @@ OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Placed layout, run r05](doc/layout.png)
 
-The block is **not signed off**. It is placed at its full size and target
-clock with every placement target met. After the clock tree (run r05) hold
-still misses by about 70 ps, mostly scan shifts between clock branches, and
-routing and the whole sign-off run are still open.
+The block is **not signed off**. The RTL is frozen (see the specification's
+RTL freeze section). Run r06 takes the placed block through a clock tree
+that meets setup and hold at both corners with placement parasitics, a
+global route without overflow, and a detailed route that stops after two
+iterations with design-rule markers left, so that the whole sign-off run
+can read a routed layout; closing the routing is the next step.
 
 ## Targets
 
