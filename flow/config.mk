@@ -113,4 +113,4 @@ export DETAILED_ROUTE_END_ITERATION = 1
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Reports
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

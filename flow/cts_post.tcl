@@ -88,7 +88,7 @@ for {set round 0} {$round < 3} {incr round} {
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list "[$gate getName]/CLK"] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name "gate_clock_delay" -net_name "gate_clock_delay"
+        -buffer_name "gate_clock_delay" -net_name "gate_clock_delay_net"
     }
     dict set gate_step $gate [list $gap $count]
     incr inserted $count
@@ -238,7 +238,7 @@ foreach sram $srams {
     lassign [$local getLocation] x y
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$local_net getName] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name "[$local getName]_delay" -net_name "[$local getName]_delay"
+      -buffer_name "[$local getName]_delay" -net_name "[$local getName]_delay_net"
     set local_net [[$sram findITerm clk] getNet]
     estimate_parasitics -placement
     set arrival [pin_arrival $sram_name/clk clk]
@@ -284,7 +284,7 @@ proc delay_axi_root {count} {
   upvar root root delay_cell delay_cell location location added added
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $delay_cell -net [$root getName] -location $location \
-      -buffer_name axi_clk_delay -net_name axi_clk_delay
+      -buffer_name axi_clk_delay -net_name axi_clk_delay_net
     incr added
   }
   estimate_parasitics -placement
@@ -348,7 +348,7 @@ dict for {key pins} $groups {
   set count [llength $pins]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
     -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
-    -buffer_name "clock_pin_buffer_$index" -net_name "clock_pin_buffer_$index"
+    -buffer_name "clock_pin_buffer_$index" -net_name "clock_pin_net_$index"
   incr index
 }
 estimate_parasitics -placement
@@ -396,7 +396,7 @@ foreach reg [port_registers] {
     lassign [[$pin getInst] getLocation] x y
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $reg/CLK] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name $name -net_name $name
+      -buffer_name $name -net_name "${name}_net"
     lappend changes [list $reg $worst delayed $leaf]
   }
 }

@@ -49,7 +49,7 @@ proc hold_fix {margin {step 10.0} {max_per_pin 6}} {
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $name] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name "hold_fix_$index" -net_name "hold_fix_$index"
+        -buffer_name "hold_fix_$index" -net_name "hold_fix_net_$index"
       incr index
       incr buffers
     }

@@ -48,19 +48,24 @@ foreach net [$block getNets] {
     continue
   }
   incr routed
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  set shape [odb::dbShape]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      continue
-    }
-    set layer [$shape getTechLayer]
-    dict incr lengths [$layer getName] [expr {max([$shape getDX], [$shape getDY])}]
-    if {[$layer getRoutingLevel] > $top_level} {
-      incr above
-    } elseif {$layer eq $m7 && [on_reserved [$shape xMin] [$shape xMax]]} {
-      incr on_track
+  # The Tcl binding has no shape iterator; the path iterator serves.
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      dict incr lengths [$layer getName] [expr {max([$shape getDX], [$shape getDY])}]
+      if {[$layer getRoutingLevel] > $top_level} {
+        incr above
+      } elseif {$layer eq $m7 && [on_reserved [$shape xMin] [$shape xMax]]} {
+        incr on_track
+      }
     }
   }
 }
