@@ -54,7 +54,13 @@ proc scan_restitch::source_of {iterm} {
     if {![string match BUF* $master]} {
       utl::error FLW 973 "scan path through [$inst getName] ($master)"
     }
-    set net [[$inst findITerm A] getNet]
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net ne "NULL" && [llength [$input_net getBTerms]] > 0} {
+      # the port's own buffer, whatever its name: run r06 lost the buffers
+      # of scan_in[1] and scan_in[7], which were not named input*
+      return [list port $net $inst]
+    }
+    set net $input_net
   }
 }
 

@@ -1,6 +1,11 @@
 r06: first full pass, clock tree to sign-off
 ============================================
 
+.. figure:: img/r06_route.png
+
+   r06: the routed block, cells and clock nets. The logic gathers in the
+   middle of the die and in the channels of the vector pairs.
+
 Run r06 takes the placed database of run r05 (same RTL, netlist and
 placement) through the clock tree, routing, fill and the GDS, and then
 through the whole sign-off run in both modes. The clock-tree hooks are those
@@ -109,3 +114,86 @@ minutes and 37.2 GB at the peak. It left 4,217 markers::
     eolKeepOut           0   1704      0    190      0    131      0     15      0      3
 
 The later iterations, which rip up only around the markers, were not run.
+
+Fill, final report and GDS
+--------------------------
+
+Fill, the final report and the GDS took about 15 minutes. The first whole
+sign-off run stopped at the netlist checks: ``insert_buffer`` had given a
+buffer and a net one name (``axi_clk_delay6034``), which Yosys refuses.
+``flow/final_pre.tcl`` now renames such nets before the final report (23
+nets), and the final report and GDS were made again (commit ``e137197``).
+Our route check passed on the routed database: 0 wires above M7 and 0 on
+the 1,817 reserved M7 tracks.
+
+Sign-off
+--------
+
+``signoff run signoff/ldpc_decoder.toml --record -j 8``, whole, in ``func``
+and ``shift`` at SS, TT and FF, took 49 minutes. Its last line::
+
+    SIGNOFF FAIL ldpc_decoder (not signed off): 20 passed; failed: rtl, structure, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  =============================================
+Figure                         Value
+=============================  =============================================
+Setup slack, func SS/TT/FF     +31.2 / +144.5 / +206.8 ps
+Setup slack, shift SS/TT/FF    +415.2 / +563.7 / +644.1 ps
+Hold slack, both modes         -3.8 ps SS, -0.3 ps TT and FF
+Clock latency, skew            449.6 ps, 95.6 ps
+Port registers from the mean   32.5 ps (passes)
+Worst clock-pin slew at TT     87.4 ps (2 pins over 60)
+Power                          105.2 mW (macros 57.7, clock 19.7)
+Static IR drop                 1.44% (10.1 mV)
+Router markers                 3,699
+DRC markers beyond stock       145 (62,325 stock)
+LVS shorts                     230
+Placed cells, cell area        85,203, 11,580 um2 (51.8% with macros)
+Wire length                    620,058 um
+=============================  =============================================
+
+Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv,
+crossings, placement, macros, grid, power, ir, corners, parasitics, sdc,
+constrained, exceptions and goals. The failures, each in signoff/pending:
+
+- routing, drc, lvs: the detailed route stopped after two iterations.
+- slack: three hold misses on the ``clk`` to ``axi_clk`` crossing,
+  ``u_pass_ctrl/failed_q`` to ``u_axi_regs/rdata_register``, worst -3.8 ps
+  at SS. They are for the ECO stage (``make eco``).
+- clocks: two clock pins at 87.4 ps at TT. They belong to port registers
+  that the tree hook moved up onto a trunk net.
+- electrical: ``scan_in[1]`` and ``scan_in[7]`` have no input buffer. The
+  restitch traced SI back past their buffers, whose names were not
+  ``input*``, and swept them. ``scan_restitch.tcl`` now stops at the
+  first buffer behind a port; this fix has not been run.
+- rtl: synthesis recoded the ``pass_ctrl`` state register
+  (``u_pass_ctrl._767_``, ``_768_``), so ``busy`` and ``launch_valid_q``
+  have no partner to compare against.
+- structure: the configuration did not list the 35 AXI input bits that the
+  register map does not read, or the two response bits that are always 0.
+  Both are listed now.
+
+Our own scripts on the final layout: fanout passes (24 loads at most),
+SLVT share 11.8% (passes), update latency 4 cycles (passes), floorplan
+check passes, scan shift passes (16 chains of 693 to 694 flops, one lockup
+latch, 95 s), and the four-state reset bench passes on the final netlist
+(85,213 cells). Stage slack fails::
+
+    stage2     1408   1024     305.92  over 235.75 ps, so the stage is underused
+    stage3     1024   1024     267.63  over 235.75 ps, so the stage is underused
+
+At placement (r05) these stages had 126.8 and 4.5 ps. The cause is not
+found yet.
+
+Next
+----
+
+- Finish detailed routing. The markers lie where the logic is densest, in
+  the middle of the die. The next run needs a lower placement density there,
+  or padding on the flops that carry hold buffers, and the full iterations.
+  About 13,900 hold buffers fill the dense area. A lower hold margin, now
+  20 ps on every shift path, would need fewer of them.
+- Hang the clock-pin buffers before the SRAMs. Refuse a port-register move
+  that costs slew.
+- Run the ECO stage for the last hold misses. Keep the pass_ctrl state
+  names through synthesis, or list that register as retimed.

@@ -11,3 +11,4 @@ r05-cts,fourth synthesis (68793 cells),clock tree,-28.5,-28.5,132.7,0.0,-71.3,no
 r05-grt,fourth synthesis (68793 cells),global route,-29.6,-51777.2,not run,not run,not run,0,not routed,84374 nets,not run,not run,not run,overflow 0 (M3 18.1%); setup repair after global route not finished
 r06-cts,fourth synthesis (68793 cells),clock tree,0.3,0.0,148.6,0.0,12.6,not run,not routed,84815,11548,51.4,11.8,flow log after repair (placement parasitics); gated branches at the mean; chains in leaf order; clk spread 95 ps at SS; 13501 hold buffers in two passes; stage_report in a fresh session reads setup -13.4 ps SS
 r06-grt,fourth synthesis (68793 cells),global route,0.5,,,,20.0,0,not routed,85203,11580,51.5,11.8,flow log after repair with global-route parasitics; 362 hold buffers; M2 18.0% M3 17.1% M7 0.09%
+r06,fourth synthesis (68793 cells),sign-off (two detailed-route iterations),31.2,,206.8,,-3.8,0,3699 router markers; 145 DRC; 230 shorts,85203,11580,51.8,11.8,whole signoff run: SIGNOFF FAIL (rtl structure routing drc lvs slack clocks electrical); IR 1.44%; power 105.2 mW; figures from signoff report.json
