@@ -171,7 +171,8 @@ constrained, exceptions and goals. The failures, each in signoff/pending:
   have no partner to compare against.
 - structure: the configuration did not list the 35 AXI input bits that the
   register map does not read, or the two response bits that are always 0.
-  Both are listed now.
+  Both are listed now, and ``signoff run --only structure`` on the same
+  layout then passed (7 of 7 items).
 
 Our own scripts on the final layout: fanout passes (24 loads at most),
 SLVT share 11.8% (passes), update latency 4 cycles (passes), floorplan
