@@ -6,8 +6,8 @@ POLY = 0b10011
 ROWS, COLUMNS, SIZE = 4, 32, 64
 SYMBOLS = COLUMNS * SIZE
 CHECKS = ROWS * SIZE
-LANES = 8
-BEATS = SYMBOLS // LANES
+BEAT_SYMBOLS = 8
+BEATS = SYMBOLS // BEAT_SYMBOLS
 ENTRY_MAX = 63
 
 
@@ -177,12 +177,12 @@ def unpack_field(field):
 
 
 def pack_beats(values, width):
-    return [sum(values[LANES * b + i] << width * i for i in range(LANES)) for b in range(BEATS)]
+    return [sum(values[BEAT_SYMBOLS * b + i] << width * i for i in range(BEAT_SYMBOLS)) for b in range(BEATS)]
 
 
 def unpack_beats(beats, width):
     mask = (1 << width) - 1
-    return [beats[n // LANES] >> width * (n % LANES) & mask for n in range(SYMBOLS)]
+    return [beats[n // BEAT_SYMBOLS] >> width * (n % BEAT_SYMBOLS) & mask for n in range(SYMBOLS)]
 
 
 RIGHT_MAGNITUDE = (1, 2, 3, 4)
@@ -308,10 +308,10 @@ def status_fields(status):
 
 
 def memory_word(vectors, hard, pair, address):
-    """Word of memory pair at address 8c+k: lanes 2*pair and 2*pair+1 of symbols 64c+8k..64c+8k+7."""
+    """Word of memory pair m at address 8c+a: symbol 64c+8a+m in half 0, 64c+8a+4+m in half 1."""
     word = 0
     for half in range(2):
-        n = LANES * address + 2 * pair + half
+        n = BEAT_SYMBOLS * address + pair + 4 * half
         lane = sum(e << 6 * v for v, e in enumerate(vectors[n])) | hard[n] << 96
         word |= lane << 100 * half
     return word

@@ -86,7 +86,7 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# Sustained decode rate at 8 lanes and 8 iterations: nine passes plus 350 cycles.
+# Sustained decode rate at 4 lanes and 8 iterations: nine passes of 512 cycles plus 350.
 [[goal]]
 figure = "bench_codeword_cycles"
-max = 2654
+max = 4958

@@ -207,9 +207,9 @@ def test_memory_word():
     vectors = [[(n + e) % 64 for e in range(16)] for n in range(model.SYMBOLS)]
     hard = [n % 16 for n in range(model.SYMBOLS)]
     word = model.memory_word(vectors, hard, 1, 8 * 3 + 5)
-    n = 64 * 3 + 8 * 5 + 3
-    assert word >> 100 + 6 * 7 & 63 == (n + 7) % 64
-    assert word >> 196 & 15 == n % 16 and word >> 96 & 15 == (n - 1) % 16
+    n = 64 * 3 + 8 * 5 + 1
+    assert word >> 100 + 6 * 7 & 63 == (n + 4 + 7) % 64
+    assert word >> 196 & 15 == (n + 4) % 16 and word >> 96 & 15 == n % 16
     assert word >> 200 == 0
 
 
