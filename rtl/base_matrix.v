@@ -4,10 +4,10 @@
 // register copy of the column per block row or pair of rows, because a whole
 // table on one copy loads each column bit with about 50 gates.
 module base_matrix (
-    input  [9:0]  group_column,
-    output [11:0] group_start,
+    input  [19:0] group_column,
+    output [15:0] group_start,
     input  [9:0]  rotate_column,
-    output [11:0] rotate_offset,
+    output [7:0]  rotate_offset,
     input  [19:0] inverse_column,
     output [15:0] rotate_inverse,
     input  [19:0] product_column,
@@ -140,17 +140,14 @@ function [15:0] inverse_table;
     end
 endfunction
 
-// Window fetch splits s into the aligned group s / 8 and the offset s mod 8.
-// Rows 0 and 1 take copy 0 of the group and rotate columns, rows 2 and 3 copy 1.
+// Window fetch splits s into the aligned quad s / 4 and the offset s mod 4.
+// Rows 0 and 1 take copy 0 of the rotate column, rows 2 and 3 copy 1.
 /* verilator lint_off UNUSEDSIGNAL */
-wire [23:0] group_shift_low = shift_table(group_column[4:0]);
-wire [23:0] group_shift_high = shift_table(group_column[9:5]);
 wire [23:0] rotate_shift_low = shift_table(rotate_column[4:0]);
 wire [23:0] rotate_shift_high = shift_table(rotate_column[9:5]);
 /* verilator lint_on UNUSEDSIGNAL */
 
-assign group_start = {group_shift_high[23:21], group_shift_high[17:15], group_shift_low[11:9], group_shift_low[5:3]};
-assign rotate_offset = {rotate_shift_high[20:18], rotate_shift_high[14:12], rotate_shift_low[8:6], rotate_shift_low[2:0]};
+assign rotate_offset = {rotate_shift_high[19:18], rotate_shift_high[13:12], rotate_shift_low[7:6], rotate_shift_low[1:0]};
 
 // per-row lookups
 genvar row;
@@ -158,11 +155,13 @@ genvar row;
 generate
     for (row = 0; row < 4; row = row + 1) begin : gen_row
         /* verilator lint_off UNUSEDSIGNAL */
+        wire [23:0] group_row = shift_table(group_column[5 * row + 4:5 * row]);
         wire [15:0] inverse_row = inverse_table(inverse_column[5 * row + 4:5 * row]);
         wire [15:0] coefficient_row = coefficient_table(product_column[5 * row + 4:5 * row]);
         wire [23:0] shift_row = shift_table(write_column[5 * row + 4:5 * row]);
         /* verilator lint_on UNUSEDSIGNAL */
 
+        assign group_start[4 * row + 3:4 * row] = group_row[6 * row + 5:6 * row + 2];
         assign rotate_inverse[4 * row + 3:4 * row] = inverse_row[4 * row + 3:4 * row];
         assign product_coefficient[4 * row + 3:4 * row] = coefficient_row[4 * row + 3:4 * row];
         assign write_shift[6 * row + 5:6 * row] = shift_row[6 * row + 5:6 * row];

@@ -5,19 +5,19 @@ module check_store (
     input           clk,
     input           scan_en,
     input           window_valid,
-    input  [95:0]   low_zero,
-    input  [95:0]   low_one,
-    input  [95:0]   high_zero,
-    input  [95:0]   high_one,
+    input  [127:0]  low_zero,
+    input  [127:0]  low_one,
+    input  [127:0]  high_zero,
+    input  [127:0]  high_one,
     input           prefetch_valid,
-    input  [95:0]   rotate_select,
-    input  [63:0]   inverse,
-    input  [7:0]    prefetch_clear,
-    output [127:0]  lane_vote,
-    output [383:0]  lane_weight,
-    input  [127:0]  lane_product,
-    input  [95:0]   lane_top,
-    input  [95:0]   write_rotate,
+    input  [31:0]   rotate_select,
+    input  [31:0]   inverse,
+    input  [3:0]    prefetch_clear,
+    output [63:0]   lane_vote,
+    output [191:0]  lane_weight,
+    input  [63:0]   lane_product,
+    input  [47:0]   lane_top,
+    input  [31:0]   write_rotate,
     input  [511:0]  write_enable,
     input  [255:0]  first_column,
     input  [127:0]  old_bank_zero,
@@ -38,16 +38,16 @@ genvar copy;
 
 generate
     for (row = 0; row < 4; row = row + 1) begin : gen_row
-        wire [31:0] row_vote;
-        wire [95:0] row_weight;
-        wire [31:0] row_product;
-        wire [23:0] row_top;
+        wire [15:0] row_vote;
+        wire [47:0] row_weight;
+        wire [15:0] row_product;
+        wire [11:0] row_top;
 
-        for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin : gen_lane_bus
+        for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : gen_lane_bus
             assign lane_vote[16 * lane_index + 4 * row + 3:16 * lane_index + 4 * row] = row_vote[4 * lane_index + 3:4 * lane_index];
             for (copy = 0; copy < 4; copy = copy + 1) begin : gen_weight_copy
                 localparam integer LANE_BIT = 48 * lane_index + 12 * copy + 3 * row;
-                localparam integer ROW_BIT = 24 * copy + 3 * lane_index;
+                localparam integer ROW_BIT = 12 * copy + 3 * lane_index;
                 assign lane_weight[LANE_BIT + 2:LANE_BIT] = row_weight[ROW_BIT + 2:ROW_BIT];
             end
             assign row_product[4 * lane_index + 3:4 * lane_index] = lane_product[16 * lane_index + 4 * row + 3:16 * lane_index + 4 * row];
@@ -58,19 +58,19 @@ generate
             .clk             (clk),
             .scan_en         (scan_en),
             .window_valid    (window_valid),
-            .low_zero        (low_zero[24 * row + 23:24 * row]),
-            .low_one         (low_one[24 * row + 23:24 * row]),
-            .high_zero       (high_zero[24 * row + 23:24 * row]),
-            .high_one        (high_one[24 * row + 23:24 * row]),
+            .low_zero        (low_zero[32 * row + 31:32 * row]),
+            .low_one         (low_one[32 * row + 31:32 * row]),
+            .high_zero       (high_zero[32 * row + 31:32 * row]),
+            .high_one        (high_one[32 * row + 31:32 * row]),
             .prefetch_valid  (prefetch_valid),
-            .rotate_select   (rotate_select[24 * row + 23:24 * row]),
-            .inverse         (inverse[16 * row + 15:16 * row]),
-            .prefetch_clear  (prefetch_clear[2 * row + 1:2 * row]),
+            .rotate_select   (rotate_select[8 * row + 7:8 * row]),
+            .inverse         (inverse[8 * row + 7:8 * row]),
+            .prefetch_clear  (prefetch_clear[row]),
             .lane_vote       (row_vote),
             .lane_weight     (row_weight),
             .lane_product    (row_product),
             .lane_top        (row_top),
-            .write_rotate    (write_rotate[24 * row + 23:24 * row]),
+            .write_rotate    (write_rotate[8 * row + 7:8 * row]),
             .write_enable    (write_enable[128 * row + 127:128 * row]),
             .first_column    (first_column[64 * row + 63:64 * row]),
             .old_bank_zero   (old_bank_zero[32 * row + 31:32 * row]),

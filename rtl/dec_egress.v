@@ -2,7 +2,8 @@
 // each with its latched status, and we read the hard symbols of the oldest one
 // beat by beat. Read data is valid for one cycle only, so a read is made only
 // when the output register and the two skid registers behind it can hold every
-// beat in flight even if the sink stalls.
+// beat in flight even if the sink stalls. Address b of every vector pair holds
+// beat b, with symbol m in half 0 of pair m and symbol 4 + m in half 1.
 module dec_egress (
     input         clk,
     input         rst,
@@ -105,6 +106,18 @@ always @(posedge clk) begin
     fetch_status <= {read_address == 8'd255, read_address == 8'd0, head_status};
 end
 
+// stream order
+wire [31:0] beat_symbols;
+
+genvar pair;
+
+generate
+    for (pair = 0; pair < 4; pair = pair + 1) begin : gen_symbols
+        assign beat_symbols[4 * pair + 3:4 * pair] = rd_data[8 * pair + 3:8 * pair];
+        assign beat_symbols[4 * pair + 19:4 * pair + 16] = rd_data[8 * pair + 7:8 * pair + 4];
+    end
+endgenerate
+
 // output and skid registers
 reg [31:0] out_data;
 reg [15:0] out_status;
@@ -136,7 +149,7 @@ end
 // six copies of it drive 8 bits each.
 wire [5:0]  skid0_select;
 wire [47:0] skid0_beat = {skid0_status, skid0_data};
-wire [47:0] fetch_beat = {fetch_status, rd_data};
+wire [47:0] fetch_beat = {fetch_status, beat_symbols};
 reg  [47:0] out_beat;
 
 genvar group;
@@ -166,7 +179,7 @@ always @(posedge clk) begin
         skid0_status <= skid1_status;
     end
     else if (advance ? skid0_valid : ~skid0_valid) begin
-        skid0_data <= rd_data;
+        skid0_data <= beat_symbols;
         skid0_status <= fetch_status;
     end
 end
@@ -182,7 +195,7 @@ end
 
 always @(posedge clk) begin
     if (advance ? skid1_valid : skid0_valid & ~skid1_valid) begin
-        skid1_data <= rd_data;
+        skid1_data <= beat_symbols;
         skid1_status <= fetch_status;
     end
 end

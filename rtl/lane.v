@@ -1,25 +1,29 @@
-// One update lane. Each cycle it takes the 100-bit word of one symbol (the
-// stored vector and hard symbol, or a vector built from the soft reads in the
-// initialization pass), adds the weights of the votes of its four checks,
-// picks the new hard symbol and sends the new word to the vector memory and the
-// products h * z' and the top weight to the check store. The argmax is split
-// over the two logic stages so that both stages carry about the same delay.
+// One update lane. Each cycle it takes one symbol, as a half of its pair's
+// vector word or as a vector built from the soft reads in the initialization
+// pass, adds the weights of the votes of its four checks and picks the new hard
+// symbol. The two halves of a word come on consecutive cycles and fill the two
+// halves of the write register, which drives the macro data pins. The products
+// h * z' and the top weight of every symbol go to the check store.
 module lane (
     input          clk,
     input          scan_en,
     input          read_valid,
     input          capture_valid,
     input          stage_valid,
-    input  [4:0]   select_ram0,
-    input  [4:0]   select_ram1,
+    input          write_half0_valid,
+    input          write_half1_valid,
+    input  [4:0]   select_ram0_half0,
+    input  [4:0]   select_ram0_half1,
+    input  [4:0]   select_ram1_half0,
+    input  [4:0]   select_ram1_half1,
     input  [4:0]   select_soft,
-    input  [99:0]  ram0_word,
-    input  [99:0]  ram1_word,
+    input  [199:0] ram0_word,
+    input  [199:0] ram1_word,
     input  [11:0]  soft_read,
     input  [15:0]  syndrome_vote,
     input  [47:0]  check_weight,
     input  [15:0]  coefficient,
-    output [99:0]  write_word,
+    output [199:0] write_word,
     output [15:0]  result_product,
     output [11:0]  result_weight
 );
@@ -81,14 +85,20 @@ endgenerate
 assign soft_word[99:96] = 4'd0;
 
 // word select
-// One select copy per 20-bit slice keeps every copy near 20 loads.
+// One select copy per source and slice keeps every copy near 20 loads. The
+// last slice is shorter, because the hard symbol bits in it take more loads.
 wire [99:0] word;
 
 generate
     for (slice = 0; slice < 5; slice = slice + 1) begin : gen_select
-        assign word[20 * slice + 19:20 * slice] = (ram0_word[20 * slice + 19:20 * slice] & {20{select_ram0[slice]}})
-                                                | (ram1_word[20 * slice + 19:20 * slice] & {20{select_ram1[slice]}})
-                                                | (soft_word[20 * slice + 19:20 * slice] & {20{select_soft[slice]}});
+        localparam integer WIDTH = slice == 4 ? 16 : 21;
+        localparam integer LOW = 21 * slice;
+        localparam integer HIGH = 100 + LOW;
+        assign word[LOW + WIDTH - 1:LOW] = (ram0_word[LOW + WIDTH - 1:LOW] & {WIDTH{select_ram0_half0[slice]}})
+                                         | (ram0_word[HIGH + WIDTH - 1:HIGH] & {WIDTH{select_ram0_half1[slice]}})
+                                         | (ram1_word[LOW + WIDTH - 1:LOW] & {WIDTH{select_ram1_half0[slice]}})
+                                         | (ram1_word[HIGH + WIDTH - 1:HIGH] & {WIDTH{select_ram1_half1[slice]}})
+                                         | (soft_word[LOW + WIDTH - 1:LOW] & {WIDTH{select_soft[slice]}});
     end
 endgenerate
 
@@ -221,27 +231,54 @@ generate
 endgenerate
 
 // write and result registers
-// The top weight goes to all four rows, one copy for each.
-wire write_clock;
-reg  [99:0] write_word_q;
-reg  [15:0] result_product_q;
+// Half 0 and half 1 of the word load through their own clock gates, so half 0
+// holds for the write without a recirculating mux. The results load every
+// symbol, and the top weight goes to all four rows, one copy for each.
+wire write_clock0;
+wire write_clock1;
+wire result_clock;
+/* verilator lint_off MULTIDRIVEN */
+reg  [199:0] write_word_q;
+/* verilator lint_on MULTIDRIVEN */
+reg  [15:0]  result_product_q;
 
-clock_gate u_clock_gate_write (
+clock_gate u_clock_gate_write0 (
+    .clk         (clk),
+    .enable      (write_half0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock0)
+);
+
+clock_gate u_clock_gate_write1 (
+    .clk         (clk),
+    .enable      (write_half1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock1)
+);
+
+clock_gate u_clock_gate_result (
     .clk         (clk),
     .enable      (stage_valid),
     .test_enable (scan_en),
-    .gated_clk   (write_clock)
+    .gated_clk   (result_clock)
 );
 
-always @(posedge write_clock) begin
-    write_word_q <= {best_index, stage_entries};
+always @(posedge write_clock0) begin
+    write_word_q[99:0] <= {best_index, stage_entries};
+end
+
+always @(posedge write_clock1) begin
+    write_word_q[199:100] <= {best_index, stage_entries};
+end
+
+always @(posedge result_clock) begin
     result_product_q <= best_product;
 end
 
 generate
     for (row = 0; row < 4; row = row + 1) begin : gen_weight_copy
         copy_register #(.WIDTH(3)) u_copy_result_weight (
-            .clk (write_clock),
+            .clk (result_clock),
             .d   (best_weight),
             .q   (result_weight[3 * row + 2:3 * row])
         );

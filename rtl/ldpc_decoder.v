@@ -1,6 +1,6 @@
 // Soft-reliability majority-logic decoder for the (2048, 1792) GF(16) LDPC code
 module ldpc_decoder #(
-    parameter LANES = 8
+    parameter LANES = 4
 ) (
     input          clk,
     input          rst_n,
@@ -47,7 +47,7 @@ wire       core_reset_sync;
 wire       axi_reset_sync;
 wire       port_open;
 wire [3:0] reset_pass;
-wire       reset_ingress;
+wire [1:0] reset_ingress;
 wire       reset_egress;
 
 reset_sync u_core_reset_sync (
@@ -70,8 +70,8 @@ wire [3:0]  iteration_limit;
 wire        syndrome_zero;
 wire [8:0]  unsatisfied;
 wire        launch_valid;
-wire [7:0]  launch_address;
-wire [15:0] launch_address_copy;
+wire [8:0]  launch_address;
+wire [35:0] launch_address_copy;
 wire        launch_init;
 wire        launch_bank;
 wire        launch_read_set;
@@ -115,10 +115,10 @@ pass_ctrl u_pass_ctrl (
 );
 
 // constants and control copies
-wire [9:0]   group_column;
-wire [11:0]  group_start;
+wire [19:0]  group_column;
+wire [15:0]  group_start;
 wire [9:0]   rotate_column;
-wire [11:0]  rotate_offset;
+wire [7:0]   rotate_offset;
 wire [19:0]  inverse_column;
 wire [15:0]  rotate_inverse;
 wire [19:0]  product_column;
@@ -127,15 +127,15 @@ wire [19:0]  write_column;
 wire [23:0]  write_shift;
 wire         write_first;
 wire         window_valid;
-wire [95:0]  low_zero;
-wire [95:0]  low_one;
-wire [95:0]  high_zero;
-wire [95:0]  high_one;
+wire [127:0] low_zero;
+wire [127:0] low_one;
+wire [127:0] high_zero;
+wire [127:0] high_one;
 wire         prefetch_valid;
-wire [95:0]  rotate_select;
-wire [63:0]  inverse;
-wire [7:0]   prefetch_clear;
-wire [95:0]  write_rotate;
+wire [31:0]  rotate_select;
+wire [31:0]  inverse;
+wire [3:0]   prefetch_clear;
+wire [31:0]  write_rotate;
 wire [511:0] write_enable;
 wire [255:0] first_column;
 wire [127:0] old_bank_zero;
@@ -144,9 +144,13 @@ wire [63:0]  bank_enable;
 wire         read_valid;
 wire         capture_valid;
 wire         stage_valid;
-wire [39:0]  select_ram0;
-wire [39:0]  select_ram1;
-wire [39:0]  select_soft;
+wire         write_half0_valid;
+wire         write_half1_valid;
+wire [19:0]  select_ram0_half0;
+wire [19:0]  select_ram0_half1;
+wire [19:0]  select_ram1_half0;
+wire [19:0]  select_ram1_half1;
+wire [19:0]  select_soft;
 wire [63:0]  coefficient;
 wire         vector_read_enable;
 wire [3:0]   vector_read_set;
@@ -156,6 +160,7 @@ wire         vector_write_set;
 wire [7:0]   vector_write_address;
 wire         ingress_read_enable;
 wire [7:0]   ingress_read_address;
+wire         ingress_read_half;
 
 base_matrix u_base_matrix (
     .group_column        (group_column),
@@ -214,8 +219,12 @@ ctrl_fanout u_ctrl_fanout (
     .read_valid           (read_valid),
     .capture_valid        (capture_valid),
     .stage_valid          (stage_valid),
-    .select_ram0          (select_ram0),
-    .select_ram1          (select_ram1),
+    .write_half0_valid    (write_half0_valid),
+    .write_half1_valid    (write_half1_valid),
+    .select_ram0_half0    (select_ram0_half0),
+    .select_ram0_half1    (select_ram0_half1),
+    .select_ram1_half0    (select_ram1_half0),
+    .select_ram1_half1    (select_ram1_half1),
     .select_soft          (select_soft),
     .coefficient          (coefficient),
     .vector_read_enable   (vector_read_enable),
@@ -226,11 +235,12 @@ ctrl_fanout u_ctrl_fanout (
     .vector_write_address (vector_write_address),
     .ingress_read_enable  (ingress_read_enable),
     .ingress_read_address (ingress_read_address),
+    .ingress_read_half    (ingress_read_half),
     .cw_release           (cw_release)
 );
 
 // soft-read ingress
-wire [95:0] soft_data;
+wire [47:0] soft_data;
 
 sr_ingress u_sr_ingress (
     .clk           (clk),
@@ -244,70 +254,82 @@ sr_ingress u_sr_ingress (
     .cw_release    (cw_release),
     .rd_en         (ingress_read_enable),
     .rd_addr       (ingress_read_address),
+    .rd_half       (ingress_read_half),
     .rd_data       (soft_data),
     .framing_count (framing_count)
 );
 
 // vector memory and lanes
+// Only four lanes are built. Any other LANES stops elaboration on the
+// missing module below.
+generate
+    if (LANES != 4) begin : gen_lane_count
+        lanes_must_be_four u_lane_count ();
+    end
+endgenerate
+
 wire         egress_read_enable;
 wire         egress_read_set;
 wire [7:0]   egress_read_address;
 wire [31:0]  egress_symbols;
-wire [127:0] lane_vote;
-wire [383:0] lane_weight;
-wire [127:0] lane_product;
-wire [95:0]  lane_top;
+wire [63:0]  lane_vote;
+wire [191:0] lane_weight;
+wire [63:0]  lane_product;
+wire [47:0]  lane_top;
 wire [799:0] ram0_data;
 wire [799:0] ram1_data;
 wire [799:0] write_data;
 
-genvar pair;
+genvar lane_index;
 
 generate
-    for (pair = 0; pair < LANES / 2; pair = pair + 1) begin : gen_pair
+    for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : gen_pair
+        localparam integer WORD = 200 * lane_index;
+
         vec_pair u_vec_pair (
             .clk            (clk),
             .read_enable    (vector_read_enable),
-            .read_set       (vector_read_set[pair]),
+            .read_set       (vector_read_set[lane_index]),
             .read_address   (vector_read_address),
             .write_enable   (vector_write_enable),
             .write_set      (vector_write_set),
             .write_address  (vector_write_address),
-            .write_data     (write_data[200 * pair + 199:200 * pair]),
+            .write_data     (write_data[WORD + 199:WORD]),
             .egress_enable  (egress_read_enable),
             .egress_set     (egress_read_set),
             .egress_address (egress_read_address),
-            .ram0_data      (ram0_data[200 * pair + 199:200 * pair]),
-            .ram1_data      (ram1_data[200 * pair + 199:200 * pair]),
-            .egress_symbols (egress_symbols[8 * pair + 7:8 * pair])
+            .ram0_data      (ram0_data[WORD + 199:WORD]),
+            .ram1_data      (ram1_data[WORD + 199:WORD]),
+            .egress_symbols (egress_symbols[8 * lane_index + 7:8 * lane_index])
         );
     end
-endgenerate
 
-genvar lane_index;
-
-generate
-    for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin : gen_lane
-        localparam integer BASE = 100 * lane_index;
+    for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : gen_lane
+        localparam integer WORD = 200 * lane_index;
+        localparam integer SLICE = 5 * lane_index;
 
         lane u_lane (
-            .clk            (clk),
-            .scan_en        (scan_en),
-            .read_valid     (read_valid),
-            .capture_valid  (capture_valid),
-            .stage_valid    (stage_valid),
-            .select_ram0    (select_ram0[5 * lane_index + 4:5 * lane_index]),
-            .select_ram1    (select_ram1[5 * lane_index + 4:5 * lane_index]),
-            .select_soft    (select_soft[5 * lane_index + 4:5 * lane_index]),
-            .ram0_word      (ram0_data[BASE + 99:BASE]),
-            .ram1_word      (ram1_data[BASE + 99:BASE]),
-            .soft_read      (soft_data[12 * lane_index + 11:12 * lane_index]),
-            .syndrome_vote  (lane_vote[16 * lane_index + 15:16 * lane_index]),
-            .check_weight   (lane_weight[48 * lane_index + 47:48 * lane_index]),
-            .coefficient    (coefficient[16 * (lane_index / 2) + 15:16 * (lane_index / 2)]),
-            .write_word     (write_data[BASE + 99:BASE]),
-            .result_product (lane_product[16 * lane_index + 15:16 * lane_index]),
-            .result_weight  (lane_top[12 * lane_index + 11:12 * lane_index])
+            .clk               (clk),
+            .scan_en           (scan_en),
+            .read_valid        (read_valid),
+            .capture_valid     (capture_valid),
+            .stage_valid       (stage_valid),
+            .write_half0_valid (write_half0_valid),
+            .write_half1_valid (write_half1_valid),
+            .select_ram0_half0 (select_ram0_half0[SLICE + 4:SLICE]),
+            .select_ram0_half1 (select_ram0_half1[SLICE + 4:SLICE]),
+            .select_ram1_half0 (select_ram1_half0[SLICE + 4:SLICE]),
+            .select_ram1_half1 (select_ram1_half1[SLICE + 4:SLICE]),
+            .select_soft       (select_soft[SLICE + 4:SLICE]),
+            .ram0_word         (ram0_data[WORD + 199:WORD]),
+            .ram1_word         (ram1_data[WORD + 199:WORD]),
+            .soft_read         (soft_data[12 * lane_index + 11:12 * lane_index]),
+            .syndrome_vote     (lane_vote[16 * lane_index + 15:16 * lane_index]),
+            .check_weight      (lane_weight[48 * lane_index + 47:48 * lane_index]),
+            .coefficient       (coefficient[16 * lane_index + 15:16 * lane_index]),
+            .write_word        (write_data[WORD + 199:WORD]),
+            .result_product    (lane_product[16 * lane_index + 15:16 * lane_index]),
+            .result_weight     (lane_top[12 * lane_index + 11:12 * lane_index])
         );
     end
 endgenerate

@@ -1,8 +1,9 @@
 // Pass sequencing. A codeword starts with an initialization pass when a soft
 // codeword is buffered and its vector set is free, followed by update passes
 // until every syndrome is zero or the iteration limit is reached. Each pass
-// launches addresses 0 to 255, waits until the last lane result has reached the
-// check store and its syndromes have been tested, then swaps banks and sets.
+// launches positions 0 to 511 (two for every word address), waits until the
+// last lane result has reached the check store and its syndromes have been
+// tested, then swaps banks and sets.
 // The result goes to the egress with its status, and the counters and last
 // status are kept here for the AXI registers.
 module pass_ctrl (
@@ -14,8 +15,8 @@ module pass_ctrl (
     input          syndrome_zero,
     input  [8:0]   unsatisfied,
     output         launch_valid,
-    output [7:0]   launch_address,
-    output [15:0]  launch_address_copy,
+    output [8:0]   launch_address,
+    output [35:0]  launch_address_copy,
     output         launch_init,
     output         launch_bank,
     output         launch_read_set,
@@ -36,19 +37,24 @@ localparam [1:0] LAUNCH = 2'd1;
 localparam [1:0] DRAIN = 2'd2;
 localparam [1:0] HOLD = 2'd3;
 
-// Update latency, macro read to the write of the updated word. The lane
-// results reach the check-store read-modify-write in the same cycle count.
-localparam integer UPDATE_LATENCY = 4;
+// Update latency, from the first of the two reads of a word to the write of
+// the updated word. The second half of the word is read a cycle later, so it
+// reaches the macro write and the check-store read-modify-write one cycle
+// sooner after its own read.
+localparam integer UPDATE_LATENCY = 5;
 
 // The syndrome test of a pass is valid nine cycles after the state leaves
-// LAUNCH: four cycles to the read edge of the last word, the update latency to
-// its read-modify-write, and two count stages, less the cycle of the last launch.
-localparam integer DECISION = 4 + UPDATE_LATENCY + 2 - 1;
+// LAUNCH: four cycles to the read edge of the last symbol (a second half),
+// UPDATE_LATENCY - 1 to its read-modify-write, and two count stages, less the
+// cycle of the last launch.
+localparam integer DECISION = 4 + UPDATE_LATENCY - 1 + 2 - 1;
 localparam [3:0] DECISION_COUNT = DECISION[3:0];
 
+// Kept as written, so that the netlist's registers match the RTL's by name
+(* fsm_encoding = "none" *)
 reg  [1:0] state;
 reg        launch_valid_q;
-reg  [7:0] address;
+reg  [8:0] address;
 reg        init;
 reg        bank;
 reg        read_set;
@@ -65,7 +71,7 @@ wire       decide = (state == DRAIN) & (drain == DECISION_COUNT);
 wire       codeword_done = syndrome_zero | (passes_done == limit);
 wire       next_init_set = ~write_set;
 wire       start_init = cw_ready & ~set_busy[next_init_set];
-wire       last_address = launch_valid_q & (address == 8'd255);
+wire       last_address = launch_valid_q & (address == 9'd511);
 
 reg  [1:0] state_next;
 
@@ -116,9 +122,8 @@ always @(posedge clk) begin
     end
 end
 
-// The window selects and group starts of rows 0 and 1 take address copy 0,
-// those of rows 2 and 3 copy 1.
-wire [7:0] address_next = (begin_init | begin_update) ? 8'd0 : launch_valid_q ? address + 8'd1 : address;
+// Each row takes its own position copy for its window selects and group start.
+wire [8:0] address_next = (begin_init | begin_update) ? 9'd0 : launch_valid_q ? address + 9'd1 : address;
 
 always @(posedge clk) begin
     address <= address_next;
@@ -127,11 +132,11 @@ end
 genvar copy;
 
 generate
-    for (copy = 0; copy < 2; copy = copy + 1) begin : gen_address_copy
-        copy_register #(.WIDTH(8)) u_copy_address (
+    for (copy = 0; copy < 4; copy = copy + 1) begin : gen_address_copy
+        copy_register #(.WIDTH(9)) u_copy_address (
             .clk (clk),
             .d   (address_next),
-            .q   (launch_address_copy[8 * copy + 7:8 * copy])
+            .q   (launch_address_copy[9 * copy + 8:9 * copy])
         );
     end
 endgenerate

@@ -2,9 +2,11 @@
 // later into the two soft-read buffers in turn, beat b at address b. A codeword
 // is kept only when sr_last comes on its beat 255. Otherwise we drop the beats up
 // to and including sr_last and count one framing error, so the stream realigns.
+// The initialization pass reads every beat twice and lane m takes symbol m of
+// the first read and symbol 4 + m of the second.
 module sr_ingress (
     input         clk,
-    input         rst,
+    input  [1:0]  rst,
     input         port_open,
     input         sr_valid,
     output        sr_ready,
@@ -14,7 +16,8 @@ module sr_ingress (
     input         cw_release,
     input         rd_en,
     input  [7:0]  rd_addr,
-    output [95:0] rd_data,
+    input         rd_half,
+    output [47:0] rd_data,
     output [15:0] framing_count
 );
 
@@ -46,14 +49,14 @@ wire early_last = store & ~final_position & last_pin;
 wire missing_last = store & final_position & ~last_pin;
 
 always @(posedge clk) begin
-    if (rst)
+    if (rst[0])
         position <= 8'd0;
     else if (store)
         position <= last_pin ? 8'd0 : position + 8'd1;
 end
 
 always @(posedge clk) begin
-    if (rst)
+    if (rst[0])
         dropping <= 1'b0;
     else if (missing_last)
         dropping <= 1'b1;
@@ -62,7 +65,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (rst)
+    if (rst[1])
         framing_errors <= 16'd0;
     else if (early_last | missing_last)
         framing_errors <= framing_errors + 16'd1;
@@ -78,21 +81,21 @@ wire [1:0] full_next = (full & ~released) | filled;
 wire       fill_next = fill_buffer ^ complete;
 
 always @(posedge clk) begin
-    if (rst)
+    if (rst[0])
         fill_buffer <= 1'b0;
     else
         fill_buffer <= fill_next;
 end
 
 always @(posedge clk) begin
-    if (rst)
+    if (rst[0])
         read_buffer <= 1'b0;
     else if (cw_release)
         read_buffer <= ~read_buffer;
 end
 
 always @(posedge clk) begin
-    if (rst)
+    if (rst[0])
         full <= 2'b00;
     else
         full <= full_next;
@@ -147,26 +150,34 @@ sram_256x128 u_buffer1 (
 );
 
 // read data
-// The select follows read_buffer every cycle, which equals its value at the
-// read. Two copies for each lane's 12 bits let the placer put the select and
-// its muxes beside the lane, at the far end of the long soft-read wires.
+// The buffer and half selects sit here beside the macros, and the selected
+// symbols run to the lanes without a register. Each lane has its own copy of
+// the one-hot select, loaded at the read edge from the half of that read and
+// from read_buffer, which changes only after the last read of a codeword.
 wire [15:0] read_select;
 
+genvar lane_index;
 genvar bit_index;
-genvar copy;
-generate
-    for (copy = 0; copy < 16; copy = copy + 1) begin : gen_read_select
-        copy_register u_copy_read_select (
-            .clk (clk),
-            .d   (read_buffer),
-            .q   (read_select[copy])
-        );
-    end
 
-    for (bit_index = 0; bit_index < 96; bit_index = bit_index + 1) begin : gen_read_data
-        assign rd_data[bit_index] = read_select[bit_index / 6] ? buffer1_word[bit_index] : buffer0_word[bit_index];
+generate
+    for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : gen_read_select
+        copy_register #(.WIDTH(4)) u_copy_read_select (
+            .clk (clk),
+            .d   ({read_buffer & rd_half, read_buffer & ~rd_half, ~read_buffer & rd_half, ~read_buffer & ~rd_half}),
+            .q   (read_select[4 * lane_index + 3:4 * lane_index])
+        );
+
+        for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1) begin : gen_read_data
+            localparam integer LOW = 12 * lane_index + bit_index;
+            localparam integer HIGH = 48 + LOW;
+            assign rd_data[LOW] = (buffer0_word[LOW] & read_select[4 * lane_index])
+                                | (buffer0_word[HIGH] & read_select[4 * lane_index + 1])
+                                | (buffer1_word[LOW] & read_select[4 * lane_index + 2])
+                                | (buffer1_word[HIGH] & read_select[4 * lane_index + 3]);
+        end
     end
 endgenerate
+
 assign framing_count = framing_errors;
 
 endmodule

@@ -1,7 +1,8 @@
-// Two vector macros holding lanes 2m and 2m+1. In a pass one macro is read and
-// the other written, and the egress reads a finished set through the same
-// ports while no pass uses it. Pass requests are registered here, next to the
-// macro pins, and the lanes' write registers drive the write data directly.
+// The two vector macros of lane m. A word holds two of the lane's symbols, one
+// in each 100-bit half. In a pass one macro is read and the other written, and
+// the egress reads a finished set through the same ports while no pass uses
+// it. Pass requests are registered here, next to the macro pins, and the
+// lane's write register drives the write data directly.
 module vec_pair (
     input          clk,
     input          read_enable,
@@ -36,7 +37,7 @@ always @(posedge clk) begin
 end
 
 // egress reads
-// One select copy per lane of the pair.
+// One select copy per half of the word.
 wire [1:0] egress_select;
 
 genvar copy;

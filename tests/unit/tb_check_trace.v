@@ -1,4 +1,4 @@
-// Check-store state pass by pass against the model's trace of the passes case
+// Check-store state and vector words pass by pass against the model's trace of the passes case
 `timescale 1ns/1ps
 module tb_check_trace;
 
@@ -109,9 +109,10 @@ generate
     end
 endgenerate
 
-// model trace, one block of 256 checks per pass
-reg [3:0] syndrome [0:BLOCKS*256-1];
-reg [2:0] weight [0:BLOCKS*256-1];
+// model trace, one block of 256 checks and 1024 vector words per pass
+reg [3:0]   syndrome [0:BLOCKS*256-1];
+reg [2:0]   weight [0:BLOCKS*256-1];
+reg [199:0] vectors [0:BLOCKS*1024-1];
 
 function integer differences(input integer bank, input integer block);
     integer check;
@@ -143,8 +144,60 @@ task show(input integer bank, input integer block);
     end
 endtask
 
+// Word a of macro s of pair m. Bits 255:200 must read as zero.
+function [255:0] vector_word(input integer set, input integer pair, input integer address);
+    begin
+        case (2 * pair + set)
+            0: vector_word = dut.gen_pair[0].u_vec_pair.u_ram0.u_macro.memory[address];
+            1: vector_word = dut.gen_pair[0].u_vec_pair.u_ram1.u_macro.memory[address];
+            2: vector_word = dut.gen_pair[1].u_vec_pair.u_ram0.u_macro.memory[address];
+            3: vector_word = dut.gen_pair[1].u_vec_pair.u_ram1.u_macro.memory[address];
+            4: vector_word = dut.gen_pair[2].u_vec_pair.u_ram0.u_macro.memory[address];
+            5: vector_word = dut.gen_pair[2].u_vec_pair.u_ram1.u_macro.memory[address];
+            6: vector_word = dut.gen_pair[3].u_vec_pair.u_ram0.u_macro.memory[address];
+            default: vector_word = dut.gen_pair[3].u_vec_pair.u_ram1.u_macro.memory[address];
+        endcase
+    end
+endfunction
+
+function integer word_differences(input integer set, input integer block);
+    integer pair;
+    integer address;
+    reg [255:0] word;
+    begin
+        word_differences = 0;
+        for (pair = 0; pair < 4; pair = pair + 1)
+            for (address = 0; address < 256; address = address + 1) begin
+                word = vector_word(set, pair, address);
+                if (word !== {56'd0, vectors[1024 * block + 256 * pair + address]})
+                    word_differences = word_differences + 1;
+            end
+    end
+endfunction
+
+task show_words(input integer set, input integer block);
+    integer pair;
+    integer address;
+    integer shown;
+    reg [255:0] word;
+    begin
+        shown = 0;
+        for (pair = 0; pair < 4; pair = pair + 1)
+            for (address = 0; address < 256; address = address + 1) begin
+                word = vector_word(set, pair, address);
+                if (word !== {56'd0, vectors[1024 * block + 256 * pair + address]} && shown < 4) begin
+                    $display("  pair %0d macro %0d address %0d: %h", pair, set, address, word);
+                    $display("  model                      %h", {56'd0, vectors[1024 * block + 256 * pair + address]});
+                    shown = shown + 1;
+                end
+            end
+    end
+endtask
+
 integer block;
 integer waited;
+integer words;
+integer best_set;
 integer best_bank;
 integer best;
 integer count;
@@ -156,6 +209,7 @@ initial begin
     failures = 0;
     $readmemh("tests/cases/passes/trace_syn.hex", syndrome);
     $readmemh("tests/cases/passes/trace_wt.hex", weight);
+    $readmemh("tests/cases/passes/trace_mem.hex", vectors);
     u_source.load(0, "passes");
     u_sink.load(0, "passes");
     repeat (10) @(posedge clk);
@@ -185,8 +239,25 @@ initial begin
                 best_bank = 1;
             end
         end
+        // The last vector write of a pass falls on the edge of its last
+        // check-store update, so the written set is complete here.
         if (best == 0) begin
-            $display("pass block %0d matched in bank %0d after %0d cycles", block, best_bank, waited);
+            words = word_differences(0, block);
+            best_set = 0;
+            count = word_differences(1, block);
+            if (count < words) begin
+                words = count;
+                best_set = 1;
+            end
+        end
+        if (best == 0 && words == 0) begin
+            $display("pass block %0d matched in bank %0d and vector set %0d after %0d cycles", block, best_bank, best_set, waited);
+        end else if (best == 0) begin
+            $display("ERROR pass block %0d (codeword %0d pass %0d): %0d vector words differ at best",
+                     block, block < 5 ? 0 : 1, block < 5 ? block : block - 5, words);
+            show_words(best_set, block);
+            failures = failures + 1;
+            block = BLOCKS;
         end else begin
             $display("ERROR pass block %0d (codeword %0d pass %0d) never matched, %0d checks differ at best",
                      block, block < 5 ? 0 : 1, block < 5 ? block : block - 5, best);

@@ -1,4 +1,4 @@
-// Update latency from a vector macro read to the write of the updated word
+// Update latency from the first vector macro read of a word to its write
 `timescale 1ns/1ps
 module tb_update_latency;
 
@@ -93,10 +93,13 @@ initial begin
     end
 end
 
-// Macro pins, macro s of pair m at index 2m+s. A write to one macro of a pair
-// is matched with the last read of the same address in the other one.
+// Macro pins, macro s of pair m at index 2m+s. A word is read twice on
+// consecutive cycles, and its write to the other macro of the pair is matched
+// with the first of those two reads. Egress reads are told apart by the pass
+// access register of the macro, which is low for them.
 wire [7:0] macro_ce;
 wire [7:0] macro_we;
+wire [7:0] macro_pass;
 wire [7:0] macro_address [0:7];
 
 genvar pair;
@@ -109,38 +112,56 @@ generate
         assign macro_ce[2 * pair + 1] = dut.gen_pair[pair].u_vec_pair.u_ram1.u_macro.ce_in;
         assign macro_we[2 * pair + 1] = dut.gen_pair[pair].u_vec_pair.u_ram1.u_macro.we_in;
         assign macro_address[2 * pair + 1] = dut.gen_pair[pair].u_vec_pair.u_ram1.u_macro.addr_in;
+        assign macro_pass[2 * pair + 1:2 * pair] = dut.gen_pair[pair].u_vec_pair.access_enable;
     end
 endgenerate
 
 integer cycle;
 integer read_cycle [0:8*256-1];
+integer repeat_address [0:7];
 integer samples;
 integer unmatched;
+integer single_reads;
 integer longest;
 integer shortest;
 integer macro;
 integer latency;
+reg     second_read;
 
 initial begin
     cycle = 0;
     samples = 0;
     unmatched = 0;
+    single_reads = 0;
     longest = 0;
     shortest = 1000;
     for (macro = 0; macro < 8 * 256; macro = macro + 1)
         read_cycle[macro] = -100000;
+    for (macro = 0; macro < 8; macro = macro + 1)
+        repeat_address[macro] = -1;
 end
 
-// A write with no read of its address in the last 300 cycles belongs to an
-// initialization pass, which reads the soft-read buffer instead.
+// A first read must be followed by a read of the same address in the next
+// cycle. A write with no read of its address in the last 600 cycles belongs
+// to an initialization pass, which reads the soft-read buffer instead.
 always @(posedge clk) begin
     cycle = cycle + 1;
     for (macro = 0; macro < 8; macro = macro + 1) begin
-        if (macro_ce[macro] === 1'b1 && macro_we[macro] === 1'b0)
-            read_cycle[256 * macro + macro_address[macro]] = cycle;
+        second_read = 1'b0;
+        if (macro_ce[macro] === 1'b1 && macro_we[macro] === 1'b0 && macro_pass[macro] === 1'b1) begin
+            second_read = repeat_address[macro] == macro_address[macro];
+            if (!second_read)
+                read_cycle[256 * macro + macro_address[macro]] = cycle;
+        end
+        if (repeat_address[macro] != -1 && !second_read)
+            single_reads = single_reads + 1;
+        repeat_address[macro] = -1;
+        if (macro_ce[macro] === 1'b1 && macro_we[macro] === 1'b0 && macro_pass[macro] === 1'b1 && !second_read)
+            repeat_address[macro] = macro_address[macro];
+
         if (macro_ce[macro] === 1'b1 && macro_we[macro] === 1'b1) begin
             latency = cycle - read_cycle[256 * (macro ^ 1) + macro_address[macro]];
-            if (latency > 300) begin
+            if (latency > 600) begin
                 unmatched = unmatched + 1;
             end else begin
                 samples = samples + 1;
@@ -169,15 +190,17 @@ initial begin
     u_source.push_codeword(0, 0);
     u_sink.expect_codeword(0, 0);
     waited = 0;
-    while (u_sink.outstanding(0) != 0 && waited < 6000) begin
+    while (u_sink.outstanding(0) != 0 && waited < 12000) begin
         @(posedge clk);
         waited = waited + 1;
     end
 
-    $display("update latency: %0d to %0d cycles over %0d word writes, %0d initialization writes",
-             shortest, longest, samples, unmatched);
+    $display("update latency: %0d to %0d cycles over %0d word writes, %0d initialization writes, %0d words read once",
+             shortest, longest, samples, unmatched, single_reads);
     if (samples < PASSES * 256 * 4)
         $fatal(1, "FAIL update latency: %0d update writes seen, at least %0d expected", samples, PASSES * 256 * 4);
+    else if (single_reads != 0)
+        $fatal(1, "FAIL update latency: %0d words read only once", single_reads);
     else if (longest > LATENCY_LIMIT)
         $fatal(1, "FAIL update latency: %0d cycles, limit %0d", longest, LATENCY_LIMIT);
     else if (u_sink.errors != 0 || u_sink.outstanding(0) != 0)
