@@ -132,6 +132,66 @@ proc mean_of {latencies names} {
   return [dict map {corner sum} $sums {expr {$sum / $count}}]
 }
 
+# clk registers one logic cone away from the D inputs or outputs of the
+# named registers of another clock
+proc crossing_registers {names} {
+  set found {}
+  set seen {}
+  set backward {}
+  set forward {}
+  foreach name $names {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "D"} {
+        lappend backward $net
+      } elseif {$pin in {Q QN}} {
+        lappend forward $net
+      }
+    }
+  }
+  foreach {direction nets} [list backward $backward forward $forward] {
+    for {set depth 0} {$depth < 24 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set io [$iterm getIoType]
+          if {($direction eq "backward" && $io ne "OUTPUT") || ($direction eq "forward" && $io ne "INPUT")} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[dict exists $seen $inst]} {
+            continue
+          }
+          dict set seen $inst 1
+          if {[is_register $inst]} {
+            dict set found [get_full_name [get_cells [$inst getName]]] 1
+            continue
+          }
+          if {[[$inst getMaster] getType] eq "BLOCK" || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {($direction eq "backward" && [$other getIoType] eq "INPUT") ||
+                ($direction eq "forward" && [$other getIoType] eq "OUTPUT")} {
+              set other_net [$other getNet]
+              if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND CLOCK}} {
+                lappend next $other_net
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict keys $found]
+}
+
 # Registers one logic cone away from a data port (scan, reset and clocks aside)
 proc port_registers {} {
   set found {}

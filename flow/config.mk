@@ -55,14 +55,14 @@ export ABC_CLOCK_PERIOD_IN_PS  = 943
 #
 # Outline, frozen at RTL freeze. CORE_UTILIZATION counts synthesized cell
 # area plus macro area over the core, with each cell at its LEF size as the
-# database holds it. The synthesis of the RTL after the copy sizing (run r05)
-# gives 9,140 um2 of cells (68,793 cells) and 8 x 33.25 x 84 + 2 x 16.72 x 84
-# = 25,153 um2 of macros, 34,293 um2 in all. At 48% and 1.5:1 the core is
-# 34,293 / 0.48 = 71,444 um2, so 327.4 x 218.2 um, rounded to 6,060 sites of
-# 0.054 um by 808 rows of 0.27 um (327.24 x 218.16 um, 48.0%). The 10.8 um
-# margin for pins is a multiple of both the M4 track pitch and the row height.
-export CORE_AREA = 10.8 10.8 338.04 228.96
-export DIE_AREA  = 0 0 348.84 239.76
+# database holds it. The four-lane synthesis (run r07) gives 6,949 um2 of
+# cells (52,266 cells) and 8 x 33.25 x 84 + 2 x 16.72 x 84 = 25,153 um2 of
+# macros, 32,102 um2 in all. At 48% and 1.5:1 the core is 32,102 / 0.48 =
+# 66,880 um2, so 316.7 x 211.2 um, rounded to 5,866 sites of 0.054 um by
+# 782 rows of 0.27 um (316.764 x 211.14 um, 48.0%). The 10.8 um margin for
+# pins is a multiple of both the M4 track pitch and the row height.
+export CORE_AREA = 10.8 10.8 327.564 221.94
+export DIE_AREA  = 0 0 338.364 232.74
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -79,9 +79,23 @@ export IO_PLACER_V          = M5
 # Placement
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.55
+# Run r06 placed at 0.55, and the cells then grew by 27% (13,900 hold
+# buffers, most of them on shift paths in the middle of the die), which
+# took the middle to about 70% and left 1,704 end-of-line markers on M2
+# there. The core holds cells at about 17% of its free area at synthesis,
+# so a lower target spreads them at little cost in wire: at 0.45 and the
+# smaller growth that the 10 ps hold margin brings (about 15%), the middle
+# stays near 52%.
+export PLACE_DENSITY          = 0.45
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
-export HOLD_SLACK_MARGIN      = 20
+# Hold margin: the SDC already holds 8 ps of hold uncertainty and 5% OCV,
+# so the margin only covers the estimate. Against sign-off's extraction,
+# the tree step's placement estimate of run r06 was optimistic by 0.1 ps at
+# the median, 3.8 ps at the 95th and 10.0 ps at the 99th percentile, over
+# 1,500 scan-input endpoints under 30 ps at FF. The 20 ps of run r06 put a
+# buffer on almost every shift path (13,501 in all). What the 10 ps leaves
+# goes to the ECO on the routed layout.
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # Clock tree
@@ -101,13 +115,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# First full pass: detailed routing stops after its iterations 0 and 1 (the
-# router counts the last iteration inclusively), so that sign-off reads a
-# routed, not yet clean, layout within one working session.
-# With the full 64 iterations on 8 threads, run r06 took 60 minutes for the
-# first (26,447 violations, most of them end-of-line keep-outs on M2) and was
-# at 15,301 after 70% of the second when it was stopped.
-export DETAILED_ROUTE_END_ITERATION = 1
 
 # The fakeram macros have no layout, so the GDS keeps them as empty cells.
 export GDS_ALLOW_EMPTY = fakeram.*

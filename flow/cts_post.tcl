@@ -107,6 +107,55 @@ foreach corner {slow fast} {
 }
 utl::info FLW 960 "[llength $gates] clock gates, $gate_buffers delay buffers at their clock pins; clk spread [lindex $spread 0] ps at SS, [lindex $spread 1] at FF"
 
+# Clock pins with slow edges
+#
+# Some gated nets reach registers spread over a whole lane, and the builder
+# ends them on H-tree buffers of four registers each, whose wires are long:
+# 186 clock pins were over 60 ps with the slow corner loaded in run r05,
+# on 57 such nets. Registers of one net that lie within a 10 um square get
+# a buffer of their own beside them. These buffers go in before the SRAMs
+# are hung, because they move the registers' mean arrival: added after
+# them in run r06, they left four SRAMs more than 120 ps ahead at SS.
+proc slow_clock_pins {limit} {
+  set found {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![regexp {^(SDF|DFF|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $limit} {
+      lappend found [get_full_name $pin]
+    }
+  }
+  return $found
+}
+proc db_iterm {name} {
+  return [sta::sta_to_db_pin [get_pins $name]]
+}
+set groups {}
+foreach name [slow_clock_pins 45.0] {
+  set iterm [db_iterm $name]
+  lassign [[$iterm getInst] getLocation] x y
+  set key [list [[$iterm getNet] getName] [expr {$x / (10 * $dbu)}] [expr {$y / (10 * $dbu)}]]
+  dict lappend groups $key $name
+}
+set index 0
+dict for {key pins} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach name $pins {
+    lassign [[[db_iterm $name] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+    -buffer_name "clock_pin_buffer_$index" -net_name "clock_pin_net_$index"
+  incr index
+}
+estimate_parasitics -placement
+utl::info FLW 969 "$index buffers for clock pins over 45 ps at SS; [llength [slow_clock_pins 60.0]] pins over 60 ps after them"
+
 # SRAM clocks
 #
 # Each SRAM gets a BUFx12 of its own at its clock pin, fed from the clk
@@ -267,15 +316,26 @@ foreach sram_name [dict keys $sram_neighbour_means] {
 # axi_clk root delay
 #
 # The AXI tree has 80 sinks and comes out far shorter than the core's.
-# Buffers at its root bring its mean to the core's mean, so the crossing
-# stays balanced and hold repair only covers what is left.
+# Buffers at its root bring its mean to the mean of the clk registers that
+# talk to it, so the crossing stays balanced and hold repair only covers
+# the 38 ps of inter-clock uncertainty. In run r06 the root was brought to
+# the mean of all clk registers instead, and the pass_ctrl status registers
+# that feed the AXI read data sat 100 ps earlier on their own branch: hold
+# repair covered that with buffers, and sign-off still read -3.8 ps at SS.
 set delay_cell BUFx2_ASAP7_75t_L
 set root [[$block findBTerm axi_clk] getNet]
 set first_load [lindex [$root getITerms] 0]
 lassign [[$first_load getInst] getLocation] x y
 set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-lassign [register_latencies clk] clk_latencies clk_means
+lassign [register_latencies clk] clk_latencies all_clk_means
 lassign [register_latencies axi_clk] axi_latencies axi_means
+set crossing [crossing_registers [dict keys $axi_latencies]]
+set clk_means [mean_of $clk_latencies $crossing]
+if {[llength $clk_means] == 0} {
+  utl::error FLW 971 "no clk register talks to the axi_clk registers"
+}
+utl::info FLW 972 [format "%d clk registers talk to axi_clk, mean %s ps at SS against %s for all clk registers" \
+  [llength $crossing] [ps [dict get $clk_means slow]] [ps [dict get $all_clk_means slow]]]
 set gap [expr {[dict get $clk_means slow] - [dict get $axi_means slow]}]
 
 # One buffer gives the step, then the rest go in at once, and the last
@@ -290,69 +350,24 @@ proc delay_axi_root {count} {
   estimate_parasitics -placement
 }
 set added 0
-delay_axi_root 1
-lassign [register_latencies axi_clk] axi_latencies axi_means
-set new_gap [expr {[dict get $clk_means slow] - [dict get $axi_means slow]}]
-set step [expr {$gap - $new_gap}]
-set gap $new_gap
-delay_axi_root [expr {max(0, int(floor($gap / $step)) - 1)}]
-lassign [register_latencies axi_clk] axi_latencies axi_means
-set gap [expr {[dict get $clk_means slow] - [dict get $axi_means slow]}]
-while {$gap > $step / 2 && $added < 60} {
+if {$gap > 10e-12} {
   delay_axi_root 1
   lassign [register_latencies axi_clk] axi_latencies axi_means
+  set new_gap [expr {[dict get $clk_means slow] - [dict get $axi_means slow]}]
+  set step [expr {$gap - $new_gap}]
+  set gap $new_gap
+  delay_axi_root [expr {max(0, int(floor($gap / $step)) - 1)}]
+  lassign [register_latencies axi_clk] axi_latencies axi_means
   set gap [expr {[dict get $clk_means slow] - [dict get $axi_means slow]}]
+  while {$gap > $step / 2 && $added < 60} {
+    delay_axi_root 1
+    lassign [register_latencies axi_clk] axi_latencies axi_means
+    set gap [expr {[dict get $clk_means slow] - [dict get $axi_means slow]}]
+  }
 }
 utl::info FLW 965 [format "axi_clk root delayed by %d buffers, mean %s ps against clk %s ps at SS, %s against %s at FF" \
   $added [ps [dict get $axi_means slow]] [ps [dict get $clk_means slow]] \
   [ps [dict get $axi_means fast]] [ps [dict get $clk_means fast]]]
-
-# Clock pins with slow edges
-#
-# Some gated nets reach registers spread over a whole lane, and the builder
-# ends them on H-tree buffers of four registers each, whose wires are long:
-# 186 clock pins were over 60 ps with the slow corner loaded in run r05,
-# on 57 such nets. Registers of one net that lie within a 10 um square get
-# a buffer of their own beside them.
-proc slow_clock_pins {limit} {
-  set found {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![regexp {^(SDF|DFF|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    if {[get_property $pin slew_max] > $limit} {
-      lappend found [get_full_name $pin]
-    }
-  }
-  return $found
-}
-proc db_iterm {name} {
-  return [sta::sta_to_db_pin [get_pins $name]]
-}
-set groups {}
-foreach name [slow_clock_pins 45.0] {
-  set iterm [db_iterm $name]
-  lassign [[$iterm getInst] getLocation] x y
-  set key [list [[$iterm getNet] getName] [expr {$x / (10 * $dbu)}] [expr {$y / (10 * $dbu)}]]
-  dict lappend groups $key $name
-}
-set index 0
-dict for {key pins} $groups {
-  set sum_x 0
-  set sum_y 0
-  foreach name $pins {
-    lassign [[[db_iterm $name] getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $pins]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
-    -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
-    -buffer_name "clock_pin_buffer_$index" -net_name "clock_pin_net_$index"
-  incr index
-}
-estimate_parasitics -placement
-utl::info FLW 969 "$index buffers for clock pins over 45 ps at SS; [llength [slow_clock_pins 60.0]] pins over 60 ps after them"
 
 # Port registers near the mean arrival
 #
@@ -360,7 +375,10 @@ utl::info FLW 969 "$index buffers for clock pins over 45 ps at SS; [llength [slo
 # eats into the outside budget: in run r05, 28 were more than 30 ps off at
 # SS. A late one moves up to the net that feeds its leaf buffer, an early
 # one gets a buffer at its clock pin, and either change stays only if it
-# brings the register nearer the mean at both corners.
+# brings the register nearer the mean at both corners. A move also stays
+# only if the clock pin's slew stays under 45 ps at SS or no worse than
+# before: in run r06 two moved registers hung on a trunk net and had 87 ps
+# at TT against the 60 ps limit.
 # All changes go in at once and are judged on one estimate, since each
 # estimate of the whole block takes about 10 s.
 proc off_mean {reg means} {
@@ -387,9 +405,10 @@ foreach reg [port_registers] {
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
+    set slew [get_property [get_pins $reg/CLK] slew_max]
     $pin disconnect
     $pin connect [[[$driver getInst] findITerm A] getNet]
-    lappend changes [list $reg $worst moved $leaf]
+    lappend changes [list $reg $worst moved $leaf $slew]
   } else {
     set name "port_clock_delay_$index"
     incr index
@@ -397,7 +416,7 @@ foreach reg [port_registers] {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $reg/CLK] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name $name -net_name "${name}_net"
-    lappend changes [list $reg $worst delayed $leaf]
+    lappend changes [list $reg $worst delayed $leaf 0]
   }
 }
 estimate_parasitics -placement
@@ -405,8 +424,9 @@ set moved 0
 set delayed 0
 set undone 0
 foreach change $changes {
-  lassign $change reg worst kind leaf
-  if {[off_mean $reg $clk_means] < $worst} {
+  lassign $change reg worst kind leaf slew
+  set slew_kept [expr {$kind ne "moved" || [get_property [get_pins $reg/CLK] slew_max] <= max(45.0, $slew)}]
+  if {[off_mean $reg $clk_means] < $worst && $slew_kept} {
     incr $kind
     continue
   }

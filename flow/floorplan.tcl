@@ -13,7 +13,19 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # The macros' M4 pins sit on the 48 nm M4 track grid only when the macro
 # origin is a multiple of 48 nm in y, counted from the die origin.
 set m4_pitch [expr {round(0.048 * $dbu)}]
-set channel_width [expr {round(28.0 * $dbu)}]
+
+# Lane channel
+#
+# Each lane sits between the two macros of its pair. Its cells come to
+# 535 um2 at synthesis (run r07), about 700 um2 once the tree, repair and
+# hold buffers are in, and at 40% density over the macros' 84 um height
+# that takes 20.8 um. The wires need less: of the 411 used pins on each
+# macro edge (0.144 um apart on M4), the 200 read bits lie below y = 37 um
+# and the 200 write bits above 39.7 um, so about 400 of the lane's nets
+# cross the channel's middle. M5 at 48 nm, a third of M3 and the free two
+# thirds of M7 give about 35 vertical tracks a micron, 11.4 um for those.
+# The area term decides: 21.6 um (400 sites).
+set channel_width [expr {round(21.6 * $dbu)}]
 set ingress_channel [expr {round(21.6 * $dbu)}]
 
 proc snap_down {value origin step} {

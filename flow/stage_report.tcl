@@ -47,6 +47,8 @@ set cells 0
 set slvt 0
 set area 0.0
 set macro_area 0.0
+set hold_buffers 0
+set clock_buffers 0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -60,6 +62,12 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set area [expr {$area + $cell_area}]
+  set name [lindex [split [$inst getName] /] end]
+  if {[string match hold* $name]} {
+    incr hold_buffers
+  } elseif {[regexp {^(clkbuf|clkload|delaybuf|gate_clock_delay|sram_clock_buffer|clock_pin_buffer|axi_clk_delay|port_clock_delay)} $name]} {
+    incr clock_buffers
+  }
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
@@ -69,6 +77,8 @@ set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 figure cells $cells
 figure cell_area_um2 [format %.0f $area]
 figure utilization_pct [format %.1f [expr {100 * ($area + $macro_area) / $core_area}]]
+figure hold_buffers $hold_buffers
+figure clock_buffers $clock_buffers
 figure slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]
 
 # Worst paths, with scan as timed in the flow
