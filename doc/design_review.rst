@@ -5,8 +5,11 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Each
 fault below was shown with a failing case, and the plan was changed before the
-RTL was written. The covering test or run is the one that would show the fault
-if it came back. Bench runs are named by their plusargs (``test=...``).
+RTL was written. The move from eight lanes to four changed the architecture,
+so the revised plan was reviewed in the same way before the RTL changed, and
+R11 to R14 are its findings. The covering test or run is the one that would
+show the fault if it came back. Bench runs are named by their plusargs
+(``test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +46,8 @@ if it came back. Bench runs are named by their plusargs (``test=...``).
        used column 1's shift, so results landed on the wrong checks and
        accumulated instead of overwriting.
      - Medium
-     - Block column and k travel with each word, and each stage looks up its
-       own constants.
+     - Block column and position travel with each word, and each stage looks
+       up its own constants.
      - The pass-by-pass unit test of lanes and check store against the model,
        and every multi-pass codeword in the bench.
    * - R4
@@ -121,3 +124,68 @@ if it came back. Bench runs are named by their plusargs (``test=...``).
        uncertainty between the two clocks in both directions (70 ps setup,
        38 ps hold).
      - Sign-off timing in ``func`` at SS and FF with the added uncertainty.
+   * - R11
+     - Codeword N ends in set X after 8 update passes, and the initialization
+       pass of N+1 writes set Y. As the revision first had it, that pass also
+       read set X, two addresses a cycle. In the cycle in which the egress
+       wants beat 15 the pass drives address 5, so the beat carries symbols 40
+       to 47 instead of 120 to 127.
+     - High
+     - The initialization pass issues no vector reads and only writes its
+       set. The other set belongs to the egress for the whole pass. The owner
+       of every macro's address, enable and write enable in each kind of pass
+       is given in the LDPC decoder block specification, Memories.
+     - ``test=handover``: codeword N at the iteration limit and N+1 back to
+       back, every beat checked bit-exact. The access monitor in the vector
+       macro model (``tb/models/fakeram7_256x256.v``) fails any bench run in
+       which a macro sees an access that no pass or egress makes, such as a
+       pass read among the egress reads. Both pass on the four-lane RTL.
+   * - R12
+     - With two halves a word, each of a lane's 100 input bits picks one of
+       four sources. That is 300 select pins a lane, or 15 copies at 20
+       loads, against the five copies that were sized. A single flop for
+       the half would drive 200 select pins and fail the 24-load rule.
+     - Medium
+     - The half select, the soft-read buffer select and the write-register
+       half loads are counted among the control copies and sized from their
+       load counts like every other control (LDPC decoder block
+       specification, Control copies).
+     - Fanout script on the placed and final layouts. Not yet run on a
+       four-lane layout. In the synthesis mapping no flop drives more than
+       22 loads.
+   * - R13
+     - The stage-slack rule was written per path. The saturated entries are
+       final after the first logic stage and reach the write register in
+       about 60 ps, with 735 ps of slack on 768 endpoints. Holding half 0 by
+       a load enable would add a loop from the write register to itself with
+       about 850 ps. A script that took every path would fail on every run.
+     - Medium
+     - The rule is per stage, the worst slack over each stage's named
+       register groups (LDPC decoder block specification, Targets). The
+       write register loads half 0 and half 1 through separate clock gates,
+       with no recirculating path.
+     - Stage-slack script at SS on the placed and final layouts. Not yet run
+       on a four-lane layout.
+   * - R14
+     - A register after the soft-read select turns the initialization read
+       into a register-to-register stage. To the capture registers of the
+       far lanes it holds 65 to 110 ps of wire and about 275 ps of select and
+       initializer logic, which leaves 335 to 430 ps of slack against the
+       235.75 ps ceiling.
+     - Medium
+     - The soft-read data reaches the lanes unregistered, through the buffer
+       and half select beside the soft-read macros, and the soft-read macros
+       are clocked early like the vector macros. Launched from the macro, the
+       path keeps about 200 ps.
+     - Stage-slack script and setup at SS on the placed and final layouts,
+       with the initialization read path among the worst paths of the run
+       record. Not yet run on a four-lane layout.
+
+No four-lane layout has been built yet. The layout runs named above for R5
+and R7 to R10 were made on the eight-lane layouts of runs r03 to r06, and
+those for R12 to R14 have not been made. The review of the revision also
+worked through the symbol order (every symbol read, updated and written once
+a pass), the windows of four checks (no check hit twice in a cycle), the
+one-cycle read-modify-write at block column boundaries, the stream order, the
+busy interlock with two results waiting, the rate, the latency of half 0 and
+the outline, and found them to hold.

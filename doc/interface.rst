@@ -182,6 +182,34 @@ while two results wait therefore stalls the decoder, and once both soft-read
 buffers are full, the soft-read stream as well. No result is lost or changed by
 a stall of any length.
 
+Decode time
+-----------
+
+The block decodes one codeword at a time, in order of arrival, in passes of
+522 cycles of ``clk`` whatever the data. A codeword that runs n update passes
+takes n + 1 passes, its initialization pass included. When the next codeword
+is already buffered and the sink is always ready, its initialization pass
+starts as soon as the last pass of the codeword ahead ends, so the first beats
+of consecutive results are (n + 1) x 522 cycles apart, with n taken from the
+later codeword. When the block is idle, beat 0 of a result is taken
+529 + 522n cycles after beat 255 of its codeword was taken.
+
+.. table:: Decode time in cycles of ``clk``, with the sink always ready
+
+   ====================== ================== ==================
+   Update passes run      Interval, buffered Latency, idle
+   ====================== ================== ==================
+   0 (clean codeword)     522                529
+   8 (default limit)      4,698              4,705
+   15 (largest limit)     8,352              8,359
+   ====================== ================== ==================
+
+At the default limit the interval must not exceed 4,958 cycles, the rate
+target of the block (LDPC decoder block specification, Targets). A codeword takes 256
+cycles to send and at least 522 to decode, so a source that sends without
+gaps is held back by ``sr_ready`` to the decode rate once both soft-read
+buffers are full.
+
 Registers
 ---------
 
