@@ -22,8 +22,10 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 
 proc read_parasitics {} {
   if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    # Sign-off names its corners SS, TT and FF
+    set names {slow SS typical TT fast FF}
     foreach corner $::env(CORNERS) {
-      set path $::env(ECO_SPEF_DIR)/$corner.spef
+      set path $::env(ECO_SPEF_DIR)/[dict get $names $corner].spef
       if {![file exists $path]} {
         utl::error FLW 981 "no parasitics for corner $corner at $path"
       }

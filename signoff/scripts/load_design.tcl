@@ -58,12 +58,34 @@ proc annotate_parasitics {check spef} {
         if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
     }
     if {$routed} {
+        # extract_parasitics fills only the database, so the timer gets the
+        # result through a SPEF. Left in the database, every wire timed as
+        # zero (run r06's stage slack).
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        close [file tempfile spef_file .spef]
+        write_spef $spef_file
+        read_spef $spef_file
+        file delete $spef_file
+        check_annotation $check
         return "extracted from the routed wires"
     }
     source $platform/setRC.tcl
     estimate_parasitics -placement
     return "estimated from placement"
+}
+
+# A routed database must come with the parasitics of nearly every driver
+proc check_annotation {check} {
+    sta::with_output_to_variable text { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> missing]} {
+        fail $check "no count of unannotated drivers in: $text"
+    }
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK}} { incr nets }
+    }
+    puts "parasitics: $missing of $nets nets' drivers unannotated"
+    if {$missing > 0.05 * $nets} { fail $check "$missing of $nets nets' drivers have no parasitics" }
 }
 
 # After the tree the SDC is read as sign-off reads it, with propagated clocks
