@@ -60,6 +60,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=handover",
       "+test=early",
       "+test=limits",
       "+test=saturation",

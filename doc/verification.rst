@@ -9,7 +9,10 @@ block specification, without the RTL. Each run ends with ``BENCH PASS`` only if
 every beat matched, every expected codeword came out, every register read
 returned its expected value and no protocol or reset-timing check failed.
 Otherwise the run prints ``BENCH FAIL`` with the error count, after the counts
-of codewords, beats, register accesses and resets.
+of codewords, beats, register accesses and resets. The model of the vector
+macros also watches its own pins in every run and stops the run with
+``$error`` on an access that no pass or egress makes (see Macro access
+monitor).
 
 Testbench
 ---------
@@ -25,6 +28,7 @@ Module                       Job
 ``tb_axi_master``            AXI4-Lite accesses with channel offsets and response back-pressure,
                              and the AXI protocol monitor
 ``tb_reset_monitor``         Port gate timing of one reset domain (instantiated for both)
+``fakeram7_256x256``         Vector macro model in ``tb/models``, with the access monitor
 ============================ ===============================================================
 
 ``clk`` takes its period from ``+period_ns`` (943 ps by default), and
@@ -42,10 +46,10 @@ errors. Once a codeword has started, the buffer it fills is free, so only its
 beat 0 and beat 255 may wait for ``sr_ready`` (the interface document lets
 ``sr_ready`` drop for a cycle around beat 255 while the other buffer is held).
 
-The sink keeps a queue of expected codewords. A codeword may carry two
-acceptable results, and a beat passes if it matches a result that every
-earlier beat of the codeword also matched. While ``dec_valid`` is high and
-``dec_ready`` low, the sink also checks that the beat holds until it is taken.
+The sink keeps a queue of expected codewords and compares every beat, data and
+status, with the model's result of the codeword at the head of the queue.
+While ``dec_valid`` is high and ``dec_ready`` low, the sink also checks that
+the beat holds until it is taken.
 The AXI monitor checks that B and R hold while stalled, that no response comes
 without an accepted request and that no handshake output or valid response is
 unknown. The reset monitor counts edges of the domain's clock from e0 (the
@@ -56,6 +60,44 @@ window in which the interface document keeps the port gate closed.
 A core reset loses everything in flight, so the bench empties the sink's queue
 when it releases ``rst_n`` and expects STATUS, COUNTS and FRAMING to count from
 zero again.
+
+Macro access monitor
+~~~~~~~~~~~~~~~~~~~~
+
+The bench does not look inside the design, so the access rules of the vector
+memories (LDPC decoder block specification, Memories) are checked by the model
+of ``fakeram7_256x256`` from its own pins. In every cycle a macro reads
+(``ce_in`` high, ``we_in`` low), writes (both high) or is idle (``ce_in``
+low), and each of the eight instances must show only these sequences:
+
+=================== ===========================================================================
+Sequence            Pins
+=================== ===========================================================================
+Pass writes         Addresses 0 to 255 in order, one write every other cycle, idle in the
+                    cycle between two writes
+Update pass reads   Addresses 0 to 255 in order, each read in two consecutive cycles, with
+                    no idle cycle before the second read of address 255
+Egress reads        Addresses 0 to 255 in order, each read once, with idle cycles between
+                    reads while the sink stalls
+=================== ===========================================================================
+
+Both kinds of pass write the same way, and the initialization pass reads no
+vector macro, so the set that it does not write sees only the egress. The
+second read of a sequence tells the two kinds of reads apart, because a pass
+reads address 0 again and the egress reads address 1. Every other access fails the run with
+``$error``, for example a read between two writes of a pass, a read where the
+next write of a pass was due, a write while an update pass is reading, an
+address out of order or an egress address read twice. Verilator stops the run
+at the first one, and ``signoff`` fails any run that prints ``%Error``.
+
+The pins do not show a core reset, which can cut a pass or a result short. A
+write pass whose next write does not come on time and an update pass that
+meets an idle cycle therefore just end, and the next sequence must start again
+at address 0. The model judges its pins from 16 cycles after they were last
+unknown, because a gate-level run starts from random registers and a macro can
+see any access until the reset has acted. The read-twice and every-other-cycle
+rules belong to the four-lane processing order. The soft-read buffers
+(``fakeram_256x128``) are not monitored.
 
 Runs
 ----
@@ -74,16 +116,28 @@ The runs are named by their plusargs. ``signoff`` adds ``+period_ns`` to each.
        source gaps and an always-ready sink. Prints ``FIGURE codeword_cycles``
        as the longest interval between the first beats of consecutive
        codewords (7 intervals, the start-up of the first left out) and fails
-       above 2,654 cycles. Its activity is the one for power.
+       above 4,958 cycles. Its activity is the one for power.
      - Decode rate, specification section Targets
+   * - ``+test=handover``
+     - The handover case back to back, with no source gaps and an
+       always-ready sink: two codewords that end unsatisfied after 8 update
+       passes, then one that converges after 1. The first two results are
+       read out while the next codeword's initialization pass writes the
+       other set, and every beat of every result is checked, data and status.
+       The run also fails if the case does not start with an unsatisfied
+       8-pass codeword, or if two consecutive first beats are further apart
+       than the workload bound, which would mean that a codeword was not
+       buffered when the one ahead of it ended.
+     - Review case R11
    * - ``+test=early``
      - The early case (0, 1, 2, 3, 4 and 6 update passes), status included.
      - Stopping rule
    * - ``+test=limits``
      - Limit 1 written as 1 and as 0, and limit 15, each written before the
-       codewords are sent. Then a limit written while a codeword decodes: the
-       codeword keeps 15, the next one (already arriving) may take either, and
-       the one sent after the write response takes 1.
+       codewords are sent. Then the limit goes from 15 to 1 while a codeword
+       decodes at 15, which keeps 15. The limit change codeword is still
+       arriving when the write completes and must take 1, like the codeword
+       sent after the write response (see below).
      - Iteration limit (interface, Registers)
    * - ``+test=saturation``
      - The saturation and ties cases.
@@ -127,10 +181,21 @@ The runs are named by their plusargs. ``signoff`` adds ``+period_ns`` to each.
        core reset. The seed sets where in the traffic each reset lands.
      - Review case R6, interface section Resets
 
-The set used for sign-off is ``workload``, ``early``, ``limits``,
-``saturation``, ``backpressure`` with seeds 1 and 2, ``framing``, ``axi`` and
-``resets`` with seeds 1 and 2. All ten took 5.7 s of simulation together
-under ``signoff`` on the RTL.
+The set used for sign-off is ``workload``, ``handover``, ``early``,
+``limits``, ``saturation``, ``backpressure`` with seeds 1 and 2, ``framing``,
+``axi`` and ``resets`` with seeds 1 and 2. All eleven took 5.2 to 8.0 s of
+simulation together under ``signoff`` on the four-lane RTL, depending on the
+load of the machine.
+
+The interface lets either limit apply to a codeword that is being received
+while a limit write completes, because the host cannot see when its
+initialization pass starts. In ``limits`` the bench knows when it starts.
+The codeword ahead of it has 15 passes to run, so its initialization pass
+starts thousands of cycles after the write, and the limit sampled then is 1. The limit change case
+holds the result at limit 1 (1 pass, 33 unsatisfied checks) and, as codeword 1,
+the result at limit 15 (satisfied after 3 passes), and the bench fails if the
+two have the same hard symbols. It also fails if the codeword decoding at 15
+has already sent a beat when the write completes.
 
 The case vectors hold only one clean codeword, so the bench makes more from
 satisfied model results: every read of a symbol gets the sign of its bit at
@@ -148,12 +213,13 @@ bench's source and sink and take well under a second each to run.
 
 ``tb_update_latency``
   Decodes one workload codeword (8 update passes) and, for every write to a
-  vector macro, finds the last read of the same address in the other macro of
-  its pair (pins of ``gen_pair[m].u_vec_pair.u_ram<s>.u_macro``). A write
-  without a read of its address in the last 300 cycles belongs to the
+  vector macro, finds the first of the two pass reads of the same address in
+  the other macro of its pair (pins of
+  ``gen_pair[m].u_vec_pair.u_ram<s>.u_macro``, egress reads left out). A write
+  without a read of its address in the last 600 cycles belongs to the
   initialization pass and is not counted. It fails if the longest latency is
-  above 11 cycles or if fewer than 8 x 256 x 4 update writes were seen. The
-  current RTL gives 4 cycles on every word.
+  above 11 cycles, if fewer than 8 x 256 x 4 update writes were seen or if a
+  word was read only once. The four-lane RTL gives 5 cycles on every word.
 
 ``tb_check_trace``
   Decodes the two codewords of the passes case and requires each block of
@@ -161,7 +227,9 @@ bench's source and sink and take well under a second each to run.
   after every pass, initialization pass first) to appear in one of the two
   check banks within a pass time of the previous one. The banks are read from
   ``bank0_group`` and ``bank1_group`` in ``check_row``. Matching either bank
-  keeps the test independent of the bank that each pass writes.
+  keeps the test independent of the bank that each pass writes. Once the
+  check state of a pass has matched, the vector words of one set must match
+  that pass's block of ``trace_mem.hex``.
 
 Four-state run
 --------------
@@ -216,19 +284,37 @@ One trace bit flipped                           ``tb_check_trace``: pass block 3
 Latency limit lowered to 3 in a scratch copy    ``tb_update_latency``: 4 cycles, limit 3
 Reset of the B valid register removed           four-state run: ``s_axi_bvalid`` unknown
 Core reset synchronizer reading an unknown      netlist four-state run: 80 of 80 core cycles unknown
+Chip enable of pair 3 macro 1 tied to 1         every run: ``read pass out of order`` as soon as the
+                                                monitor is armed, with the idle macro reading address 0
+The same, with the monitor's read rules off     ``workload``: ``read between two writes of a pass`` in
+                                                the first initialization pass
+Initialization pass reading the vector macros   every run: ``read pass out of order``. Without the
+                                                monitor, ``handover``: 510 mismatches from codeword 0
+                                                beat 1
+One extra update pass (four lanes)              ``workload``: 2,048 mismatches and interval 5,220 above
+                                                4,958
+Limit change codeword expected at limit 15      ``limits``: 256 mismatches
+Eight-lane RTL, one write a cycle               ``workload``: ``write early in a pass``
 =============================================== ==========================================================
 
-The RTL changes were made one at a time in scratch copies of the design.
+The RTL changes were made one at a time in scratch copies of the design. The
+rows up to the synchronizer and the last row were made with the eight-lane
+RTL, the others with the four-lane RTL.
 
 Gaps
 ----
 
 Verilator simulates two states, so the bench's checks for unknown outputs only
-act in four-state runs (Icarus, and netlist runs from ``signoff``). The limit
-change in ``limits`` can take either result for the codeword that is arriving
-while the write completes, but the case vectors give no codeword with results
-at both limits 1 and 15, so that codeword converges after 1 pass and both
-results are the same. The 16-bit wrap of COUNTS and FRAMING is not reached.
+act in four-state runs (Icarus, and netlist runs from ``signoff``). The 16-bit
+wrap of COUNTS and FRAMING is not reached.
+
+The macro access monitor lets a pass end early and does not judge a write into
+a set whose result has not been read out, because a core reset looks the same
+at the pins. The data checks of ``backpressure`` cover the second (review case
+R1). The handover case ends unsatisfied at the limit of 8 rather than
+converging in its last pass, because no codeword that converges after exactly
+8 passes turned up among 1,600 noisy candidates, and the slowest converged
+after 7.
 
 Scan shift check
 ----------------

@@ -17,6 +17,7 @@ ATTEMPTS = 400
 class Codeword:
     def __init__(self, symbols, fields, limit):
         self.symbols = symbols
+        self.fields = fields
         self.soft = model.pack_beats(fields, 12)
         self.limit = limit
         self.decoded, self.status, self.trace = model.decode(self.soft, limit)
@@ -28,6 +29,9 @@ class Codeword:
         self.ties = sum(snap["ties"] for snap in self.trace)
         self.at_max = sum(v.count(model.ENTRY_MAX) for v in self.trace[-1]["vectors"])
         self.correct = self.decoded == model.pack_beats(symbols, 4)
+
+    def at_limit(self, limit):
+        return Codeword(self.symbols, self.fields, limit)
 
     def tie_sensitive(self):
         decoded, status, _ = model.decode(self.soft, self.limit, ties_to_higher=True)
@@ -110,6 +114,19 @@ def passes():
     return converging + stuck
 
 
+def handover():
+    stuck = pick("handover-stuck", noisy(0.008), 8, lambda cw: cw.passes == 8 and not cw.satisfied, 2)
+    converging = pick("handover-converging", noisy(0.0005), 8, lambda cw: cw.satisfied and cw.passes == 1)
+    return stuck + converging
+
+
+def limit_change():
+    def tells_limits_apart(cw):
+        return cw.satisfied and cw.passes > 1 and cw.at_limit(1).decoded != cw.decoded
+    (at_limit15,) = pick("limit-change", noisy(0.004), 15, tells_limits_apart)
+    return [at_limit15.at_limit(1), at_limit15]
+
+
 DESCRIPTION = {
     "workload": "Noisy codewords that run the full 8 update passes at limit 8, for a sustained-rate run.",
     "early": "Codewords that converge after 0 (clean strong reads), 1, 2, 3, 4 and 6 update passes at limit 8.",
@@ -120,6 +137,10 @@ DESCRIPTION = {
     "ties": "Codewords with argmax ties in update passes whose result changes if ties go to the higher value.",
     "framing": "Plain converging codewords for the sr_last framing tests.",
     "passes": "One converging codeword and one that runs all 8 passes, with the per-pass check state.",
+    "handover": ("Two codewords that end unsatisfied at the limit of 8, then one that converges after 1 pass, "
+                 "sent back to back. The first two results leave while the next initialization pass runs."),
+    "limit_change": ("One codeword decoded at limit 1 (codeword 0) and at limit 15 (codeword 1). Both have "
+                     "the same soft reads, and the hard symbols differ between the two limits."),
 }
 
 
@@ -194,7 +215,8 @@ def write_base_matrix():
 
 
 CASE_BUILDERS = {"workload": workload, "early": early, "limit1": limit1, "limit15": limit15,
-                 "saturation": saturation, "ties": ties, "framing": framing, "passes": passes}
+                 "saturation": saturation, "ties": ties, "framing": framing, "passes": passes,
+                 "handover": handover, "limit_change": limit_change}
 
 
 def main(names):

@@ -3,7 +3,7 @@
 module tb_ldpc_decoder;
 
 localparam SLOT_BEATS = 8192;
-localparam SLOTS = 8;
+localparam SLOTS = 10;
 
 // vector slots
 localparam WORKLOAD = 0;
@@ -14,6 +14,8 @@ localparam SATURATION = 4;
 localparam TIES = 5;
 localparam FRAMING = 6;
 localparam CLEAN = 7;
+localparam HANDOVER = 8;
+localparam LIMIT_CHANGE = 9;
 
 // register map
 localparam [7:0] CONTROL_ADDRESS = 8'h00;
@@ -25,7 +27,7 @@ localparam [31:0] ID_VALUE = 32'h4c44_5043;
 localparam [1:0] OKAY = 2'b00;
 localparam [1:0] SLVERR = 2'b10;
 
-localparam RATE_LIMIT = 2654;
+localparam RATE_LIMIT = 4958;
 localparam WATCHDOG_CYCLES = 150000;
 
 // ports
@@ -469,7 +471,7 @@ task test_workload;
             fail($sformatf("workload case has %0d codewords, at least 6 are needed", count));
         for (index = 0; index < count; index = index + 1)
             push(WORKLOAD, index);
-        drain(count * 3000 + 3000);
+        drain(count * RATE_LIMIT + 3000);
 
         longest = 0;
         for (index = 1; index < count; index = index + 1) begin
@@ -491,7 +493,34 @@ task test_early;
         load(EARLY, "early");
         for (index = 0; index < u_sink.codewords_in(EARLY); index = index + 1)
             push(EARLY, index);
-        drain(20000);
+        drain(30000);
+        expect_idle_registers(0);
+    end
+endtask
+
+// results read out during the next initialization pass
+task test_handover;
+    integer count;
+    integer index;
+    integer interval;
+    reg [15:0] status;
+    begin
+        load(HANDOVER, "handover");
+        count = u_sink.codewords_in(HANDOVER);
+        status = u_sink.status_of(HANDOVER, 0);
+        if (count < 2 || status[4:0] !== 5'b0_1000)
+            fail("handover case does not start with a codeword that ends unsatisfied at the limit");
+        for (index = 0; index < count; index = index + 1)
+            push(HANDOVER, index);
+        drain(count * RATE_LIMIT + 3000);
+
+        // The results follow at the decode rate only if every codeword was
+        // buffered when the one ahead of it ended.
+        for (index = 1; index < count; index = index + 1) begin
+            interval = u_sink.first_beat_cycle[index] - u_sink.first_beat_cycle[index - 1];
+            if (interval > RATE_LIMIT)
+                fail($sformatf("codeword %0d came %0d cycles after the one ahead of it", index, interval));
+        end
         expect_idle_registers(0);
     end
 endtask
@@ -500,6 +529,8 @@ endtask
 task test_limits;
     integer index;
     integer accepted;
+    integer beats;
+    integer differences;
     begin
         load(LIMIT1, "limit1");
         load(LIMIT15, "limit15");
@@ -525,22 +556,33 @@ task test_limits;
         expect_register(CONTROL_ADDRESS, 32'd15, OKAY);
         for (index = 0; index < u_sink.codewords_in(LIMIT15); index = index + 1)
             push(LIMIT15, index);
-        drain(20000);
+        drain(40000);
 
         // Limit changed from 15 to 1 while the first codeword decodes. It
-        // keeps 15, the one sent after the write response takes 1, and the
-        // one received in between may take either.
+        // keeps 15. The next one is still arriving when the write completes
+        // and starts its initialization pass only after those 15 passes, so
+        // it takes 1, as does the one sent after the write response.
+        load(LIMIT_CHANGE, "limit_change");
+        differences = 0;
+        for (index = 0; index < 256; index = index + 1)
+            if (u_sink.expected[u_sink.base_of(LIMIT_CHANGE, 0) + index][31:0]
+                !== u_sink.expected[u_sink.base_of(LIMIT_CHANGE, 1) + index][31:0])
+                differences = differences + 1;
+        if (differences == 0)
+            fail("limit change case decodes the same at limits 1 and 15");
         accepted = u_source.accepted;
+        beats = u_sink.beats;
         push(LIMIT15, 1);
-        u_source.push_codeword(EARLY, 1);
-        u_sink.expect_either(EARLY, 1, EARLY, 1);
+        push(LIMIT_CHANGE, 0);
         u_axi.align;
         wait_status(32'h1, 32'h1, 400, "busy");
         write_register(CONTROL_ADDRESS, 32'd1, 4'h1, OKAY);
         if (u_source.accepted <= accepted + 256)
             fail("the codeword after the limit change was not yet being received");
+        if (u_sink.beats != beats)
+            fail("the codeword decoding at 15 had ended before the limit change");
         push(LIMIT1, 1);
-        drain(12000);
+        drain(20000);
         expect_idle_registers(0);
     end
 endtask
@@ -555,7 +597,7 @@ task test_saturation;
             push(SATURATION, index);
         for (index = 0; index < u_sink.codewords_in(TIES); index = index + 1)
             push(TIES, index);
-        drain(20000);
+        drain(40000);
         expect_idle_registers(0);
     end
 endtask
@@ -635,7 +677,7 @@ task test_framing;
         u_source.push_beats(FRAMING, 3, 0, 255, -1);
         u_source.push_beats(FRAMING, 1, 0, 19, 19);
         push(FRAMING, 1);
-        drain(12000);
+        drain(20000);
         expect_idle_registers(2);
 
         // core reset with beat 100 on the port, then the rest of the codeword
@@ -655,7 +697,7 @@ task test_framing;
         u_sink.flush;
         push(FRAMING, 0);
         push(FRAMING, 2);
-        drain(12000);
+        drain(20000);
         expect_idle_registers(1);
     end
 endtask
@@ -1012,6 +1054,8 @@ initial begin
         test_workload;
     else if (test_name == "early")
         test_early;
+    else if (test_name == "handover")
+        test_handover;
     else if (test_name == "limits")
         test_limits;
     else if (test_name == "saturation")

@@ -17,22 +17,18 @@ localparam [47:0] EMPTY = 48'hffff_ffff_ffff;
 
 reg [47:0] expected [0:SLOTS*SLOT_BEATS-1];
 
-// expected codewords, each with up to two acceptable results
-integer queue_first [0:QUEUE-1];
-integer queue_second [0:QUEUE-1];
+// expected codewords
+integer queue_base [0:QUEUE-1];
 integer queue_head;
 integer queue_tail;
 
 integer beat;
-reg     first_alive;
-reg     second_alive;
 integer errors;
 integer reported;
 integer cycle;
 integer beats;
 integer codewords;
 integer first_beat_cycle [0:QUEUE-1];
-integer matched_second;
 integer lost;
 
 // since the last core reset
@@ -84,19 +80,12 @@ function [15:0] status_of(input integer slot, input integer codeword);
 endfunction
 
 task expect_codeword(input integer slot, input integer codeword);
-    expect_either(slot, codeword, -1, 0);
-endtask
-
-// Codeword whose result may be either of two model results.
-task expect_either(input integer slot, input integer codeword,
-                   input integer other_slot, input integer other_codeword);
     begin
         if (expected[base_of(slot, codeword) + 255] === EMPTY) begin
             errors = errors + 1;
             $display("ERROR no decoded vector for slot %0d codeword %0d", slot, codeword);
         end
-        queue_first[queue_tail % QUEUE] = base_of(slot, codeword);
-        queue_second[queue_tail % QUEUE] = other_slot < 0 ? -1 : base_of(other_slot, other_codeword);
+        queue_base[queue_tail % QUEUE] = base_of(slot, codeword);
         queue_tail = queue_tail + 1;
     end
 endtask
@@ -112,8 +101,6 @@ task flush;
         lost = lost + queue_tail - queue_head;
         queue_head = queue_tail;
         beat = 0;
-        first_alive = 1'b1;
-        second_alive = 1'b1;
         finished = 0;
         finished_unsatisfied = 0;
         last_status = 14'd0;
@@ -142,14 +129,11 @@ initial begin
     queue_head = 0;
     queue_tail = 0;
     beat = 0;
-    first_alive = 1'b1;
-    second_alive = 1'b1;
     errors = 0;
     reported = 0;
     cycle = 0;
     beats = 0;
     codewords = 0;
-    matched_second = 0;
     lost = 0;
     finished = 0;
     finished_unsatisfied = 0;
@@ -162,18 +146,14 @@ end
 
 // checker
 reg [47:0] word;
-reg [47:0] first_word;
-reg [47:0] second_word;
-reg        first_equal;
-reg        second_equal;
-integer    index;
+reg [47:0] expected_word;
 
 task report(input string what);
     begin
         errors = errors + 1;
         if (reported < 12)
             $display("ERROR %0s: codeword %0d beat %0d expected %h got %h (cycle %0d)",
-                     what, codewords, beat, first_word, word, cycle);
+                     what, codewords, beat, expected_word, word, cycle);
         reported = reported + 1;
     end
 endtask
@@ -196,25 +176,15 @@ always @(posedge clk) begin
     if (checking && dec_valid === 1'b1 && dec_ready === 1'b1) begin
         beats = beats + 1;
         if (queue_head == queue_tail) begin
-            first_word = EMPTY;
+            expected_word = EMPTY;
             report("unexpected beat");
         end else begin
-            index = queue_head % QUEUE;
-            first_word = expected[queue_first[index] + beat];
-            second_word = queue_second[index] < 0 ? EMPTY : expected[queue_second[index] + beat];
-            first_equal = word === first_word;
-            second_equal = queue_second[index] >= 0 && word === second_word;
-            first_alive = first_alive && first_equal;
-            second_alive = second_alive && second_equal;
-            if (!first_alive && !second_alive) begin
+            expected_word = expected[queue_base[queue_head % QUEUE] + beat];
+            if (word !== expected_word)
                 report("mismatch");
-                first_alive = 1'b1;
-            end
             if (beat == 0)
                 first_beat_cycle[codewords % QUEUE] = cycle;
             if (beat == 255) begin
-                if (!first_alive && second_alive)
-                    matched_second = matched_second + 1;
                 last_status = word[45:32];
                 finished = finished + 1;
                 if (!word[36])
@@ -222,8 +192,6 @@ always @(posedge clk) begin
                 codewords = codewords + 1;
                 queue_head = queue_head + 1;
                 beat = 0;
-                first_alive = 1'b1;
-                second_alive = 1'b1;
             end else begin
                 beat = beat + 1;
             end

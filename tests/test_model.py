@@ -12,7 +12,8 @@ sys.dont_write_bytecode = True
 import ldpc_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-CASE_NAMES = ["workload", "early", "limit1", "limit15", "saturation", "ties", "framing", "passes"]
+CASE_NAMES = ["workload", "early", "limit1", "limit15", "saturation", "ties", "framing", "passes", "handover",
+              "limit_change"]
 
 
 # checks, each returning a list of problems
