@@ -133,11 +133,12 @@ The runs are named by their plusargs. ``signoff`` adds ``+period_ns`` to each.
      - The early case (0, 1, 2, 3, 4 and 6 update passes), status included.
      - Stopping rule
    * - ``+test=limits``
-     - Limit 1 written as 1 and as 0, and limit 15, each written before the
-       codewords are sent. Then the limit goes from 15 to 1 while a codeword
-       decodes at 15, which keeps 15. The limit change codeword is still
-       arriving when the write completes and must take 1, like the codeword
-       sent after the write response (see below).
+     - Limit 1 written as 1 and as 0, and limit 15 for the four codewords of
+       the limit15 case, each written before the codewords are sent. Then the
+       limit goes from 15 to 1 while a codeword decodes at 15, which keeps 15.
+       The limit change codeword is still arriving when the write completes
+       and must take 1, like the codeword sent after the write response (see
+       below).
      - Iteration limit (interface, Registers)
    * - ``+test=saturation``
      - The saturation and ties cases.
@@ -196,6 +197,23 @@ holds the result at limit 1 (1 pass, 33 unsatisfied checks) and, as codeword 1,
 the result at limit 15 (satisfied after 3 passes), and the bench fails if the
 two have the same hard symbols. It also fails if the codeword decoding at 15
 has already sent a beat when the write completes.
+
+The last codeword of the limit15 case (codeword 3) was picked for the weight
+of one check on one window path. Row 0 reads check 8 through low window slot 0
+only when a window starts exactly at that check, which happens for lane 0 in
+block columns 0, 4, 8 and so on up to 28 (symbols 8, 260, 512, 828, 1080, 1332,
+1584 and 1836). The other 24 members of check 8 read it through other slots.
+Before this codeword was added, no run changed when bit 0 of that weight was
+lost on the slot 0 path (sign-off mutant 21 survived every run). The
+generator decodes each candidate a second time with that bit read as 0 on the
+slot 0 path in every pass that reads bank 1, and keeps the first one whose
+result changes whichever bank its initialization pass writes. Note that the
+bank parity runs on across codewords, because the banks swap at every pass
+decision and only a core reset returns them to bank 0. In ``limits`` the
+codeword follows 8 passes at limit 1 and 48 at limit 15, so its initialization
+pass writes bank 0 and update passes 2, 4 and so on up to 14 read bank 1. The
+model then ends it with 191 unsatisfied checks instead of 215, and 182 beats of
+data differ. With the other start bank it ends with 216, and 206 beats differ.
 
 The case vectors hold only one clean codeword, so the bench makes more from
 satisfied model results: every read of a symbol gets the sign of its bit at
@@ -294,6 +312,9 @@ Initialization pass reading the vector macros   every run: ``read pass out of or
 One extra update pass (four lanes)              ``workload``: 2,048 mismatches and interval 5,220 above
                                                 4,958
 Limit change codeword expected at limit 15      ``limits``: 256 mismatches
+Row 0 check 8 weight bit 0 lost on slot 0 read  ``limits``: 256 mismatches from limit15 codeword 3
+                                                beat 0, 191 unsatisfied checks instead of 215
+                                                (sign-off mutant 21)
 Eight-lane RTL, one write a cycle               ``workload``: ``write early in a pass``
 =============================================== ==========================================================
 

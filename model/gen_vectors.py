@@ -1,10 +1,12 @@
 """Writes the decoder test vectors under tests/cases and the base matrix tables under model."""
 
+import itertools
 import random
 import sys
 
 sys.dont_write_bytecode = True
 from pathlib import Path
+from unittest import mock
 
 import ldpc_model as model  # noqa: E402
 
@@ -36,6 +38,45 @@ class Codeword:
     def tie_sensitive(self):
         decoded, status, _ = model.decode(self.soft, self.limit, ties_to_higher=True)
         return (decoded, status) != (self.decoded, self.status)
+
+    def slot_zero_results(self):
+        return [slot_zero_decode(self.soft, self.limit, bank) for bank in (0, 1)]
+
+    def slot_zero_sensitive(self):
+        result = (self.decoded, self.status)
+        return all(slot_zero_decode(self.soft, self.limit, bank) != result for bank in (0, 1))
+
+
+# weight bit 0 lost on the slot 0 read of check 8
+# Row 0 reads check 8 (quad 2, position 0) through low window slot 0 only where a window starts at
+# check 8. That is lane 0 of the block columns c = 0 mod 4 (s = c), symbol 64c + (8 - c) mod 64.
+# The other 24 members of check 8 read it through other slots.
+SLOT_CHECK = 8
+SLOT_SYMBOLS = {model.SIZE * c + (SLOT_CHECK - c) % model.SIZE for c in range(0, model.COLUMNS, 4)}
+SLOT_COPY = model.CHECKS
+SLOT_SYMBOL_CHECKS = [[(SLOT_COPY if n in SLOT_SYMBOLS and check == SLOT_CHECK else check, hinv)
+                       for check, hinv in pairs] for n, pairs in enumerate(model.SYMBOL_CHECKS)]
+
+
+def slot_zero_decode(soft, limit, init_bank):
+    """Decode with bit 0 of the weight of check 8 read as 0 on the slot 0 path while bank 1 is current.
+
+    The slot 0 symbols vote through an extra check 256 that copies check 8. init_bank is the bank that
+    the initialization pass writes, so update pass u reads bank 1 when init_bank + u is even.
+    """
+    update_pass = model.update_pass
+    passes = itertools.count(1)
+
+    def update(vectors, hard, syndrome, weight, ties_to_higher=False):
+        slot_weight = weight[SLOT_CHECK]
+        if (init_bank + next(passes)) % 2 == 0:
+            slot_weight &= 6
+        return update_pass(vectors, hard, syndrome + [syndrome[SLOT_CHECK]], weight + [slot_weight], ties_to_higher)
+
+    with mock.patch.object(model, "SYMBOL_CHECKS", SLOT_SYMBOL_CHECKS), \
+            mock.patch.object(model, "update_pass", update):
+        decoded, status, _ = model.decode(soft, limit)
+    return decoded, status
 
 
 def pick(case, make, limit, wanted, count=1):
@@ -90,7 +131,9 @@ def limit1():
 
 
 def limit15():
-    return pick("limit15", noisy(0.01), 15, lambda cw: not cw.satisfied, 3)
+    codewords = pick("limit15", noisy(0.01), 15, lambda cw: not cw.satisfied, 3)
+    sensitive = pick("limit15-slot0", noisy(0.01), 15, lambda cw: not cw.satisfied and cw.slot_zero_sensitive())
+    return codewords + sensitive
 
 
 def saturation():
@@ -131,7 +174,8 @@ DESCRIPTION = {
     "workload": "Noisy codewords that run the full 8 update passes at limit 8, for a sustained-rate run.",
     "early": "Codewords that converge after 0 (clean strong reads), 1, 2, 3, 4 and 6 update passes at limit 8.",
     "limit1": "Codewords that do not converge, decoded with limit 1. A written limit of 0 must give the same result.",
-    "limit15": "Codewords that do not converge, decoded with limit 15.",
+    "limit15": ("Codewords that do not converge, decoded with limit 15. The result of the last one also depends "
+                "on bit 0 of the weight of check 8 where row 0 reads that check through low window slot 0."),
     "saturation": ("Strong reads with 4, 16 and 32 symbols read as a wrong value at magnitude 3 on every bit. "
                    "Entries never decrease, so an entry that reaches 63 stays there."),
     "ties": "Codewords with argmax ties in update passes whose result changes if ties go to the higher value.",
@@ -167,6 +211,18 @@ def write_case(name, codewords):
                       f"  {cw.clipped:7d}  {cw.ties:4d}  {cw.at_max:4d}  {str(cw.correct):>7}")
     readme += ["", f"Total clipped entry updates {sum(cw.clipped for cw in codewords)}, "
                f"argmax ties {sum(cw.ties for cw in codewords)}."]
+
+    if name == "limit15":
+        last = codewords[-1]
+        readme += ["", f"Codeword {len(codewords) - 1} with bit 0 of that weight read as 0 while bank 1 is current "
+                   f"(symbols {', '.join(str(n) for n in sorted(SLOT_SYMBOLS))}):", "",
+                   "init bank  passes  unsatisfied  beats differing"]
+        for bank, (decoded, status) in enumerate(last.slot_zero_results()):
+            fields = model.status_fields(status)
+            differing = sum(a != b for a, b in zip(decoded, last.decoded))
+            readme.append(f"{bank:9d}  {fields['passes']:6d}  {fields['unsatisfied']:11d}  {differing:15d}")
+        readme += ["", "The initialization pass of the first codeword after a reset writes bank 0, and the banks "
+                   "swap at the end of every pass."]
 
     if name == "passes":
         syndromes, weights, hard, memory = [], [], [], []
