@@ -12,3 +12,6 @@ r05-grt,fourth synthesis (68793 cells),global route,-29.6,-51777.2,not run,not r
 r06-cts,fourth synthesis (68793 cells),clock tree,0.3,0.0,148.6,0.0,12.6,not run,not routed,84815,11548,51.4,11.8,flow log after repair (placement parasitics); gated branches at the mean; chains in leaf order; clk spread 95 ps at SS; 13501 hold buffers in two passes; stage_report in a fresh session reads setup -13.4 ps SS
 r06-grt,fourth synthesis (68793 cells),global route,0.5,,,,20.0,0,not routed,85203,11580,51.5,11.8,flow log after repair with global-route parasitics; 362 hold buffers; M2 18.0% M3 17.1% M7 0.09%
 r06,fourth synthesis (68793 cells),sign-off (two detailed-route iterations),31.2,,206.8,,-3.8,0,3699 router markers; 145 DRC; 230 shorts,85203,11580,51.8,11.8,whole signoff run: SIGNOFF FAIL (rtl structure routing drc lvs slack clocks electrical); IR 1.44%; power 105.2 mW; figures from signoff report.json
+r07-place,four-lane synthesis (52266 cells),detailed placement,-9.4,-32.8,130.1,0.0,-11.5,0,not routed,52316,7653,49.1,13.8,ideal clocks; worst path soft-read macro to lane 2 capture (unregistered read path); M3 16.2% at the trial global route; stage slack 137.3 and 48.3 ps; fanout 22 at most
+r07-cts,four-lane synthesis (52266 cells),clock tree,-9.4,-9.4,143.5,0.0,4.4,not run,not routed,56849,8264,50.0,12.8,stage_report with propagated clocks; only miss u_axi_regs/data_limit[2] to scan_out[15] in func; clk spread 54 ps at SS; SRAMs 93 to 116 ps ahead at SS and 44 to 71 ps at FF; 2317 hold buffers; 981 clock buffers
+r07-grt,four-lane synthesis (52266 cells),global route,3.4,,,,10.0,0,not routed,,,,,flow log after repair with global-route parasitics; 212 hold buffers; M2 15.7% M3 15.6% M4 13.8% M7 0.01%; overflow 0
