@@ -26,8 +26,8 @@ as nine passes plus 350 cycles, so it moves with the pass length, which grows
 from 256 to 512 read cycles.
 
 The freeze is declared again with the four-lane RTL. It covers the files under
-``rtl/`` as they stand for synthesis run r07, which every later run builds
-from, and the outline derived from that synthesis (see Floorplan), a core of
+``rtl/`` as they stand for synthesis run r07 (commit ``5a67387``), which
+every later run builds from, and the outline derived from that synthesis (see Floorplan), a core of
 316.764 x 211.14 um inside a die of 338.364 x 232.74 um. A change to the RTL
 after the freeze needs a reason from a report, a review or a failing test,
 and names it in its commit. Coverage of the RTL by the bench (90% of lines
