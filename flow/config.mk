@@ -116,6 +116,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 
+# Detailed routing stops after iterations 0 and 1 (the end iteration counts
+# inclusively), so that sign-off reads the four-lane layout within one
+# working session. With all iterations on 8 threads, run r07 took 45 minutes
+# for iteration 0 (19,576 markers, 7,224 of them end-of-line keep-outs on
+# M2 at pin access) and needed about 55 for iteration 1; the route was
+# stopped at 40% of that one.
+export DETAILED_ROUTE_END_ITERATION = 1
+
 # The fakeram macros have no layout, so the GDS keeps them as empty cells.
 export GDS_ALLOW_EMPTY = fakeram.*
 
