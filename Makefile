@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place ci-flow cts route final gds eco clean-flow
+.PHONY: synth floorplan place ci-flow cts route final gds eco eco-clock clean-flow
 
 synth:
 	$(ORFS) synth
@@ -54,6 +54,17 @@ eco:
 	test -f $(RESULTS)/6_1_fill_flow.sdc || cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill_flow.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_IN=$(RESULTS)/6_1_fill_flow.odb ECO_OUT=$(RESULTS)/6_1_fill.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	$(ORFS) do-6_report
+	$(ORFS) do-gds
+
+# Crossing balance on the routed database: the axi_clk root chain swapped to
+# SLVT until axi_clk is no longer late against the clk registers that talk
+# to it, then the final report, netlist and GDS again. The route stands.
+eco-clock:
+	test -f $(RESULTS)/6_1_fill_flow.odb || cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill_flow.odb
+	test -f $(RESULTS)/6_1_fill_flow.sdc || cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill_flow.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock \
+	  ECO_IN=$(RESULTS)/6_1_fill_flow.odb ECO_OUT=$(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_report
 	$(ORFS) do-gds
 
