@@ -63,8 +63,9 @@ eco:
 eco-clock:
 	test -f $(RESULTS)/6_1_fill_flow.odb || cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill_flow.odb
 	test -f $(RESULTS)/6_1_fill_flow.sdc || cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill_flow.sdc
+	test -f $(RESULTS)/6_final_flow.spef || cp $(RESULTS)/6_final.spef $(RESULTS)/6_final_flow.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock \
-	  ECO_IN=$(RESULTS)/6_1_fill_flow.odb ECO_OUT=$(RESULTS)/6_1_fill.odb
+	  ECO_IN=$(RESULTS)/6_1_fill_flow.odb ECO_OUT=$(RESULTS)/6_1_fill.odb ECO_SPEF=$(RESULTS)/6_final_flow.spef
 	$(ORFS) do-6_report
 	$(ORFS) do-gds
 

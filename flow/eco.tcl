@@ -33,6 +33,9 @@ proc read_parasitics {} {
     }
     return "sign-off's extraction"
   }
+  # Note that extract_parasitics reorders the database's wires, and a
+  # database written after it loses the detailed route's patch shapes (seen
+  # in the clock ECO of run r07). Here the route is redone before writing.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set path $::env(RESULTS_DIR)/eco_extracted.spef
   write_spef $path

@@ -17,12 +17,11 @@ read_sdc $::env(LDPC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(LDPC_FLOW_DIR)/clock_report.tcl
 
-# Routed parasitics, through a SPEF so that the timer reads them
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_clock.spef
-write_spef $spef
+# Routed parasitics from the flow's own extraction of ECO_IN. Extracting
+# here would reorder the wires in the database, and the written database
+# then lost the patch shapes of the detailed route.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 set block [ord::get_db_block]
