@@ -161,7 +161,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]
   lappend lengths [expr {$last - $first + 1}]
 
-  set previous [port_net "scan_in\[$chain\]"]
+  # Every port has a buffer at its pin. Hold repair put one on most scan
+  # inputs by chance, and three met their first flop without one (run r07).
+  set in_bterm [$::scan_block findBTerm "scan_in\[$chain\]"]
+  lassign [$in_bterm getFirstPinLocation] placed x y
+  if {!$placed} {
+    lassign [[lindex $order $first] getLocation] x y
+  }
+  set in_buffer [new_cell $buffer_master "scan_in_buffer_$chain" $x $y]
+  [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+  set previous [new_net "scan_in_${chain}_buffered"]
+  [$in_buffer findITerm Y] connect $previous
   for {set position $first} {$position <= $last} {incr position} {
     set inst [lindex $order $position]
 
