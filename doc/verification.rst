@@ -265,7 +265,8 @@ the decoded data is not judged. It exits non-zero on any unknown value.
 netlist written by OpenROAD, with the cell models of the scan shift check
 (below) and the macro models, and passes only on the bench's PASS line. On a
 netlist of the r05 tree with the chains restitched (79,312 cells) it passed
-in 25 s; ``make signoff`` runs it on the final netlist.
+in 25 s, and it passed on the final four-lane netlist of run r07 (57,207
+cells); ``make signoff`` runs it on the final netlist.
 
 Seen failing
 ------------
@@ -357,8 +358,10 @@ netlist line that it cannot read. It is run as::
 
     python3 signoff/scripts/scan_shift.py NETLIST.v
 
-On the placed netlist of the r03 run (written from ``3_place.odb``) it passed
-in 50 s:
+On the final four-lane netlist of run r07 it passed in 55 s, with 16 chains
+of 580 and 581 flops and one lockup latch. The table below is from the
+first run of the check, on the placed eight-lane netlist of run r03
+(written from ``3_place.odb``), where it passed in 50 s:
 
 ========================== ====== ====== ================== ======
 Chains                     Length Parity Lockup latch       Result

@@ -3,51 +3,57 @@
 A soft-reliability majority-logic decoder for a (2048, 1792) quasi-cyclic
 LDPC code over GF(16), one of eight decoders in an SSD controller. It takes
 soft reads on a 96-bit stream, runs an initialization pass and up to 15
-flooding update passes on eight lanes, and returns the hard symbols on a
+flooding update passes on four lanes, and returns the hard symbols on a
 32-bit stream with a 16-bit status. An AXI4-Lite slave holds the iteration
 limit and the counters. The block is built on ASAP7 at 1.06 GHz with ten
-SRAM macros and about 68,000 placed cells, in Verilog, with
+SRAM macros and about 52,000 cells after synthesis, in Verilog, with
 OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Routed layout, run r06](runs/img/r06_route.png)
+![Routed layout, run r07](runs/img/r07_route.png)
 
-The block is **not signed off**. The RTL is frozen (see the specification's
-RTL freeze section). Run r06 takes the placed block through a clock tree
-that meets setup and hold at both corners with placement parasitics, a
-global route without overflow, and a detailed route that stops after two
-iterations with design-rule markers left, so that the whole sign-off run
-can read a routed layout; closing the routing is the next step.
+The block is **not signed off**. The four-lane RTL is frozen (commit
+`5a67387`, see the specification's RTL freeze section). Run r07 took the
+four-lane RTL through every stage to GDS in a fresh clone (`make signoff`),
+with a detailed route of two iterations so that the whole sign-off run
+could read the layout in one session, and a scripted clock ECO on the
+routed database that re-balanced the clk to axi_clk crossing. The whole
+sign-off run in `func` and `shift` at SS, TT and FF ended SIGNOFF FAIL.
+The route is not finished (router markers, DRC markers, LVS shorts), hold
+misses by up to 6.6 ps on 3 endpoints at SS, 1 at TT and 9 at FF, and
+three scan inputs have no port buffer. Every miss stands in
+signoff/pending with its figure, and the run record (r07: four lanes,
+whole flow and sign-off) has the causes and the fixes for the next run.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Function, bit-exact against the model | all bench runs | 14 of 14 items pass | `signoff` bench, run r06 |
-| Gate-level runs, synthesized and final netlist | all | pass | `signoff` gatesim, run r06 |
-| Decode rate at 8 iterations | 2,654 cycles | 2,394 cycles | `bench_codeword_cycles`, run r06 |
-| Update latency | 11 cycles | 4 cycles | latency script |
-| Setup, `func` | 0 ps | +31.2 ps SS, +144.5 TT, +206.8 FF (routed) | `signoff` slack, run r06 |
-| Hold, `func` and `shift` | 0 ps | -3.8 ps SS, -0.3 ps TT and FF (3 endpoints) | `signoff` slack, run r06 |
-| Clock-pin slew at TT | 60 ps | 87.4 ps on 2 of 11,094 pins | `signoff` clocks, run r06 |
-| Port registers from the mean arrival | 5% or 30 ps | 32.5 ps, passes | `signoff` clocks, run r06 |
-| Macro clock ahead of its flops | 80 to 120 ps SS, 35 ps FF | 102 to 135 ps SS, 55 to 76 ps FF (tree) | clock report, run r06 |
-| Stage slack, update pipeline | 0 to 235.75 ps | 305.9 and 267.6 ps (routed): fails | stage-slack script, run r06 |
-| Loads of a flop through buffers | 24 | at most 24 (routed) | fanout script, run r06 |
-| SLVT share | 35% | 11.8% (routed) | SLVT script, run r06 |
-| Utilization and outline | 48%, 1.5:1 | 48.0%, 327.24 x 218.16 um core | floorplan check; 51.8% after the tree in `signoff` placement |
-| Static IR drop | 2% per rail | 1.44% (10.1 mV) | `signoff` ir, run r06 |
-| Power | none set | 105.2 mW (57.7 mW macros) | `signoff` power, run r06 |
-| Routing | no overflow, no marker | overflow 0; 3,699 router markers, 145 DRC markers, 230 shorts | `signoff` routing, drc, lvs, run r06 |
-| Scan chains | 16, balanced, flushed | 16 of 693 to 694 flops, pass | scan-shift script, final netlist, run r06 |
-| Four-state reset | no unknown control output | pass (RTL and final netlist) | four-state runs, run r06 |
+| Function, bit-exact against the model | all bench runs | 15 of 15 items pass (11 runs) | `signoff` bench, run r07 |
+| Gate-level runs, synthesized and final netlist | all | pass | `signoff` gatesim, run r07 |
+| Decode rate at 8 iterations, 4 lanes | 4,958 cycles | 4,698 cycles | `bench_codeword_cycles`, run r07 |
+| Update latency | 11 cycles | 5 cycles | latency script and unit bench |
+| Setup, `func` | 0 ps | +11.0 ps SS, +109.3 TT, +156.4 FF (routed) | `signoff` slack, run r07 after the clock ECO |
+| Hold, `func` and `shift` | 0 ps | -6.6 ps SS (3 endpoints), -0.8 TT (1), -3.0 FF (9); before the clock ECO -47.5 ps SS (34) | `signoff` slack, run r07 after the clock ECO |
+| Clock-pin slew at TT | 60 ps | 38.1 ps at worst, passes | `signoff` clocks, run r07 |
+| Port registers from the mean arrival | 5% or 30 ps | 25.1 ps, passes | `signoff` clocks, run r07 |
+| Macro clock ahead of its flops | 80 to 120 ps SS, 35 ps FF | 99.8 to 134.9 ps SS (five over 120), 51.5 to 83.4 ps FF | clock report on the routed layout, run r07 |
+| Stage slack, update pipeline | 0 to 235.75 ps | 92.2 and 67.6 ps (routed), passes | stage-slack script, run r07 |
+| Loads of a flop through buffers | 24 | at most 22 (placed and routed) | fanout script, run r07 |
+| SLVT share | 35% | 12.8% (routed) | SLVT script, run r07 |
+| Utilization and outline | 48%, 1.5:1 | 48.0%, 316.764 x 211.14 um core | floorplan check; 50.3% after the tree in `signoff` placement |
+| Cells | about 50,000 | 52,266 at synthesis, 52,316 placed, 57,197 routed | run r07 |
+| Static IR drop | 2% per rail | 1.52% (10.6 mV) | `signoff` ir, run r07 |
+| Power | none set | 87.4 mW (57.7 mW macros) | `signoff` power, run r07 |
+| Routing | no overflow, no marker | overflow 0; 2,847 router markers, 67 DRC markers beyond stock, 186 shorts | `signoff` routing, drc, lvs, run r07 |
+| Scan chains | 16, balanced, flushed | 16 of 580 to 581 flops, pass | scan-shift script, final netlist, run r07 |
+| Four-state reset | no unknown control output | pass (RTL and final netlist) | four-state runs, run r07 |
 | RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage |
-| Mutants | 85% and 70% caught | passed (2 survivors) | `signoff` mutants, run r06 |
+| Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff` mutants, run r07 |
 
-Figures come from run r06: its clock-tree hooks are those of commit
-`633a316`, its final report and the sign-off run those of commit `e137197`.
-The whole sign-off run ended SIGNOFF FAIL, with rtl, structure, routing,
-drc, lvs, slack, clocks and electrical failing; runs/r06_first_full_pass.rst
-has the figures and causes, and signoff/pending lists every open item.
+Figures come from run r07: RTL and flow of commit `6556400`, the
+two-iteration route of commit `655280b`, the clock ECO of commit
+`5d8a4cd`, and the bench, target scripts and pending list of commit
+`121a679`, which the sign-off run read.
 
 ## Using the repository
 
@@ -66,7 +72,8 @@ placement with its stop conditions, the floorplan and scan check, and
 `signoff run --early` on the placed database. Other targets: `make test`
 (the simulation part alone), `make synth`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make eco` (the scripted timing ECO
-on the routed database), `make signoff` (every stage to GDS, the whole
+on the routed database, not yet run), `make eco-clock` (the scripted
+clock ECO that balances the crossing on the routed database), `make signoff` (every stage to GDS, the whole
 `signoff` run and our own target scripts; outside CI) and `make vectors`
 (regenerates tests/cases from the model). Builds go to build/, which is never
 committed.
