@@ -291,8 +291,9 @@ Not done or not run
 - The timing ECO (``make eco``), which would buffer the last hold misses,
   was not run: its detailed route would also take on every marker of the
   unfinished route.
-- The scan-input buffers that ``scan_stitch.tcl`` now adds have not been
-  through a run. Until then ``scan_in[7]``, ``[10]`` and ``[12]`` have no
+- The scan-input buffers that ``scan_stitch.tcl`` now adds have been seen
+  only on the globally placed block of the test command (16 buffers,
+  ``scan_in[7]`` driving ``scan_in_buffer_7`` alone), not through a run. Until then ``scan_in[7]``, ``[10]`` and ``[12]`` have no
   port buffer, and ``scan_in[7]`` carries the worst hold miss at SS.
 - The tree step still judges the crossing and the SRAM offsets on
   placement parasitics. Five SRAMs are more than 120 ps ahead at SS on the
