@@ -29,8 +29,62 @@ if {$straps == 0 || $misplaced > 0} {
   utl::error FLW 942 "M7 supply straps must be minimum width on free tracks"
 }
 
-# VDD centres of the M8/M9 mesh on multiples of 10 um, VSS 5 um beyond
+# M7 strap ends inside an M8 strap
+#
+# pdngen trims a strap after its last connection. Each VDD riser's last one
+# is the M8 strap nearest the north core edge, and the strap is cut at that
+# strap's edge, while the V7 array runs to 4 nm short of it. The deck wants
+# 11 nm of M7 beyond a V7 on two opposite sides (V7.M7.EN.1), and an M7 strap
+# is as wide as the cut, so such an end is taken 16 nm past the M8 strap.
 set dbu [$block getDbUnitsPerMicron]
+set m8 [[ord::get_db_tech] findLayer M8]
+set reach [expr {round(0.016 * $dbu)}]
+set extended 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set m8_spans {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8} {
+        lappend m8_spans [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    set ends {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7} {
+        continue
+      }
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      foreach span $m8_spans {
+        lassign $span low high
+        if {$y1 > $low && $y1 <= $high} {
+          set y1 [expr {$high + $reach}]
+        }
+        if {$y0 >= $low && $y0 < $high} {
+          set y0 [expr {$low - $reach}]
+        }
+      }
+      if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
+        lappend ends [list $box $y0 $y1]
+      }
+    }
+    foreach end $ends {
+      lassign $end box y0 y1
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $m7 $x0 $y0 $x1 $y1 $type
+      incr extended
+    }
+  }
+}
+utl::info FLW 944 "$extended M7 strap ends taken past their M8 strap"
+
+# VDD centres of the M8/M9 mesh on multiples of 10 um, VSS 5 um beyond
 set off_grid 0
 foreach net_name {VDD VSS} shift {0 5} {
   foreach swire [[$block findNet $net_name] getSWires] {
