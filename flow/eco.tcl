@@ -15,9 +15,7 @@ read_db $::env(ECO_IN)
 
 # Each stage sets the dont-use list itself, since a database does not keep
 # it. Without it the hold repair of run r10 made all 244 of its buffers
-# HB4xp67, which the platform bars, and about 1,000 M1 and M2 spacing
-# markers, with no M1 wire in the design, stayed through three route
-# iterations.
+# HB4xp67, which the platform bars.
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(LDPC_SDC_FILE)
