@@ -24,3 +24,7 @@ r09-place,AO221x1 AO221x2 AO222x2 left out (52909 cells),detailed placement,7.0,
 r09-cts,AO221x1 AO221x2 AO222x2 left out (52909 cells),clock tree,-10.3,-10.3,138.0,0.0,8.0,not run,not routed,57279,8310,50.0,13.3,calibrated clock wires; 2003 hold buffers; 1034 clock buffers; SRAMs 87.7 to 107.0 ps ahead at SS after the trim
 r09-grt,AO221x1 AO221x2 AO222x2 left out (52909 cells),global route,,,,,,0,not routed,,,,,M2 17.8% M3 17.2%; setup-only repair of 17 endpoints in 42 s
 r09-route,AO221x1 AO221x2 AO222x2 left out (52909 cells),detailed route and final report (flow extraction),28.5,0.0,187.6,0.0,-19.3,0,0 router markers after 5 iterations (87 min),57310,,,13.2,hold -13.2 SS -19.3 FF before the ECO; crossing 13.3 ps; SRAMs 90.4 to 111.7 ps ahead at SS and 46.1 to 71.0 at FF; hold ECO killed for memory
+r10-route,AO221x1 AO221x2 AO222x2 left out (52909 cells),detailed route and final report (flow extraction),28.5,0.0,187.6,0.0,-19.3,0,0 router markers after 5 iterations (95 min),57310,,,13.2,same as r09 but for 30 M7 strap ends taken 16 nm past the last M8 strap; clock trim swapped nothing
+r10-eco1,AO221x1 AO221x2 AO222x2 left out (52909 cells),hold ECO (first try),,,,,,0,1018 router markers after 3 iterations (82 min),,,,,no dont-use list: 244 HB4xp67 hold buffers; 518 M1 and 492 M2 spacing markers stayed; stopped
+r10-eco2,AO221x1 AO221x2 AO222x2 left out (52909 cells),hold ECO (second try),,,,,6.1,0,1358 router markers after 1 iteration (38 min),,,,,dont-use list set: 313 allowed hold buffers; the same 518 M1 and 515 M2 spacing markers; stopped
+r10-drt,AO221x1 AO221x2 AO222x2 left out (52909 cells),detailed route over the clock trim's database with nothing changed,,,,,,0,1010 router markers after 1 iteration (34 min),,,,,518 M1 and 492 M2 spacing markers with no ECO change; stopped before its report

@@ -13,15 +13,23 @@ OpenROAD-flow-scripts and our own Tcl hooks.
 
 The block is **not signed off**. The four-lane RTL is frozen (commit
 `5a67387`, see the specification's RTL freeze section), and so is the
-outline. Run r09 routed the frozen RTL with no marker. Its whole sign-off
-run on the layout as the detailed route left it ended SIGNOFF FAIL: 25
-checks passed, hold is open, and DRC failed on one V7 enclosure marker
-near the north core edge. Hold misses by at most 10.3 ps at FF on 57
-endpoints and 3.4 ps at SS on 2, which the scripted hold ECO mends on the
-routed database. That ECO ran once in r09
-and was killed for memory, because the sign-off run was going beside it, so
-no layout after the ECO exists yet. Every miss stands in signoff/pending
-with its figure.
+outline. The last whole sign-off run (r09, on the routed layout before the
+hold ECO) ended SIGNOFF FAIL: 25 checks passed, hold missed by at most
+10.3 ps at FF on 57 endpoints and 3.4 ps at SS on 2, and DRC failed on one
+V7 enclosure marker near the north core edge.
+
+Run r10, `make signoff` from a fresh clone, traced that marker to the
+supply grid: pdngen cut each of the 30 VDD risers on M7 at the edge of the
+last M8 strap, 4 nm beyond the last V7 cut, and the grid hook now takes
+those ends 16 nm further. r10 routed with no marker, exactly as r09. Its
+hold ECO then stalled at about 1,000 M1 and M2 spacing markers. The ECO
+script had not set the dont-use list, so all 244 hold buffers were
+`HB4xp67`, which the platform bars. The script now sets the list, but a
+second try with 313 allowed buffers stalled on the same 518 M1 and about
+500 M2 markers, and a router run over the routed layout with nothing
+changed reports the same 1,010. So the markers come with the database that
+the ECO starts from, not with its buffers, and they are not traced yet. No
+layout after the hold ECO exists, and the figures below are r09's.
 
 Run r08 showed that more room between the check store's cells left the
 route markers unchanged, and that half of r07's markers sat on three cells
@@ -60,7 +68,7 @@ neither may come from a layout that is not signed off.
 | Cells | about 50,000 | 52,909 at synthesis, 53,044 placed, 57,310 routed | run r09 |
 | Static IR drop | 2% per rail | 1.31% (9.2 mV), passes | `signoff` ir, run r09 |
 | Power | none set | 87.7 mW (57.7 mW macros) | `signoff` power, run r09 |
-| Routing | no overflow, no marker | overflow 0; 0 router markers; 1 DRC marker beyond stock (V7.M7.EN.1); LVS passes | `signoff` routing, drc, lvs, run r09 |
+| Routing | no overflow, no marker | overflow 0; 0 router markers; 1 DRC marker beyond stock (V7.M7.EN.1, mended in the grid in r10, no sign-off DRC since); LVS passes | `signoff` routing, drc, lvs, run r09; grid, run r10 |
 | Scan chains | 16, balanced, flushed | 16 of 580 to 581 flops, pass | scan-shift script, final netlist, run r09 |
 | Four-state reset | no unknown control output | pass (RTL and final netlist) | four-state runs, run r09 |
 | RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage, run r09 |
@@ -69,7 +77,10 @@ neither may come from a layout that is not signed off.
 Figures come from run r09: the RTL, flow, bench and scripts of commit
 `5f31d63`, built by `make signoff` in a fresh clone, and the whole sign-off
 run of the same commit on the routed layout before the hold ECO, with a
-pending list that named only hold, recorded in runs/signoff.csv. The calibration and clock figures are in
+pending list that named only hold, recorded in runs/signoff.csv. Run r10
+(commit `ca74edb`) gave the same cells, tree, route and flow slack up to
+the hold ECO. Both misses of r09 stand in signoff/pending until a whole
+run judges the layout after the ECO. The calibration and clock figures are in
 the run record (r09: cells with reachable pins, and the closure flow from a
 clean clone).
 
