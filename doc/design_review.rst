@@ -265,9 +265,13 @@ soft-read path from the macro to the lanes' capture registers among the
 worst setup paths at placement (-9.4 ps with ideal clocks, +11.0 ps at
 sign-off). Run r09 routed the four-lane layout with no marker and ran the
 tree step's crossing and SRAM balance on calibrated clock wires (R15). The
-checks of R16 and R19 pass on r07's layout, and the hold ECO (R15, R18)
-and the views themselves wait for a layout after that ECO. Hold stands open
-in the pending list.
+checks of R16 and R19 passed on r07's layout. Run r11 ran the clock trim
+(nothing to swap) and then the hold ECO on the trim's output and the final
+report's extraction (R15, R18): 313 hold buffers, and sign-off hold of
++16.6 ps at SS, +11.3 at TT and +4.5 at FF in the whole run that ended
+SIGNOFF PASS. The FF figure leaves 1.5 ps less inside the block than the
+6 ps margin of R18. Stage slack on that layout is 101.9 and 58.4 ps, with
+the update at 310.9 ps printed and not bounded (R17).
 
 The review of the revision also worked through the symbol order (every symbol read, updated and written once
 a pass), the windows of four checks (no check hit twice in a cycle), the
