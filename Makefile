@@ -146,10 +146,12 @@ SIGNOFF_SCRIPTS := \
 	"tests/fourstate/run.sh" \
 	"python3 tests/fourstate/netlist.py $(FINAL_V)"
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. The hand-off
+# views are written before the sign-off run, which compares them with the
+# committed ones ([[rebuilt]]); make views adds their checks.
 SIGNOFF_ARGS ?=
 
-signoff: gds eco
+signoff: gds eco views-timing
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || true
 	@failed=0; \
 	for command in $(SIGNOFF_SCRIPTS); do \
