@@ -66,8 +66,8 @@ there.
 
 The IR drop figure assumed a bump site on M9 every 50 um for each rail,
 VSS offset by 25 um in both axes, each as points on the straps under a
-16 um pad. The block's own static drop was 1.52% (10.6 mV) in run r07,
-and sign-off's IR check passed on the layout of run r09. The
+16 um pad. The block's own static drop at sign-off was 1.31% (9.2 mV) on
+VDD and 1.22% on VSS on the final layout of run r11. The
 limit of 2% a rail is shared with the top, whose drop adds to it.
 
 .. include:: integration_pins.rst
@@ -82,11 +82,11 @@ uncertainty (70 ps setup, 38 ps hold), and the top must keep within that.
 Scan shift runs both clocks at 5 ns.
 
 The insertion delay of each clock is the mean arrival at its registers. On
-the routed layout of run r09, with the flow's extraction, it was 369.8 ps
+the final layout of run r11, with the flow's extraction, it was 369.8 ps
 for ``clk`` and 380.5 ps for ``axi_clk`` at SS, and 229.5 and 214.3 ps at
 FF. The ``axi_clk`` root carries 17 delay buffers so that its registers
 meet the ``clk`` registers they exchange data with (13.3 ps apart at SS in
-r09). The SRAM clocks are taken off the tree early on purpose (80 to
+r11). The SRAM clocks are taken off the tree early on purpose (80 to
 120 ps ahead of their registers at SS), and their pins are inside the block.
 
 Timing
@@ -114,9 +114,14 @@ ports get the copy's top-level names and its pins, cells and nets the
 instance path as a prefix, and the ``create_clock`` lines are read once.
 ``flow/views/trial_sdc.tcl`` does exactly that for two copies.
 
-The block keeps an internal hold margin of 6 ps at SS and FF. Flat timing
-of a top has read hold inside an ASAP7 block 4 to 6 ps worse than the block
-alone, and the top may use the rest of the SDC's 8 ps of hold uncertainty.
+The hold ECO repairs to an internal margin of 6 ps at SS and FF on the
+flow's extraction, since flat timing of a top has read hold inside an ASAP7
+block 4 to 6 ps worse than the block alone. Sign-off of run r11 left
++16.6 ps at SS, +11.3 ps at TT and +4.5 ps at FF inside the block, on top
+of the SDC's 8 ps of hold uncertainty, so at FF the margin is 1.5 ps under
+the aim. The two-copy trial below read +7.0 ps at SS and +0.2 ps at FF.
+A top that times the copies flat should keep the SDC's hold uncertainty
+for them.
 
 Exceptions
 ----------
@@ -139,7 +144,7 @@ Scan
 ----
 
 The block has 16 chains from ``scan_in[k]`` to ``scan_out[k]``, of 580 and
-581 flops in run r09. The ``clk`` flops come first, and a chain that passes
+581 flops in run r11. The ``clk`` flops come first, and a chain that passes
 to the ``axi_clk`` flops does so once, through a ``DLLx1`` lockup latch. The
 scan flops have only an inverting output, so each chain inverts once per
 flop. ``scan_en`` is static during shift and capture, and the reset
@@ -171,8 +176,11 @@ to fail once on a bad input:
   the hand-off SDC and compares setup and hold at every port, and the
   decoded stream's clock-to-output, with flat timing of the routed block at
   the same corner. It fails where a port differs by more than 15 ps. On the
-  layout of run r07 the largest difference was 10.4 ps at SS (``scan_in``
-  hold) and 3.7 ps at FF.
+  final layout of run r11 the largest difference was 4.6 ps at SS
+  (``s_axi_rdata[13]`` setup) and 3.4 ps at FF (``sr_data[45]`` setup).
+- On the views of run r11 the abstract check, the trial top and the SDC
+  trials passed, the last with worst setup and hold slack of +1.4 and
+  +7.0 ps at SS and +166.0 and +0.2 ps at FF in ``func``.
 
 Known limits
 ------------
