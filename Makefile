@@ -178,7 +178,11 @@ VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
 views: views-timing views-check
 
-views-timing:
+# Written again only when the final database is newer than the last write
+VIEWS_STAMP := $(VIEWS_DIR)/.written
+views-timing: $(VIEWS_STAMP)
+
+$(VIEWS_STAMP): $(FINAL_ODB) $(wildcard flow/views/*.tcl) constraints/func.sdc constraints/shift.sdc
 	rm -rf $(VIEWS_DIR)
 	$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/abstract.tcl
 	$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/netlist.tcl
@@ -192,6 +196,7 @@ views-timing:
 	  VIEWS_SPEF=$(VIEWS_DIR)/ldpc_decoder_$$tag.spef VIEWS_HANDOFF=$(VIEWS_DIR)/ldpc_decoder_func_$$tag.sdc \
 	    VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) flow/views/timing_model.tcl; \
 	done
+	touch $@
 
 views-check:
 	rm -rf $(VIEWS_CHECK_DIR)
