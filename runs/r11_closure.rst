@@ -144,6 +144,32 @@ pass (48.1%, 1.500:1, 1,763 reserved M7 tracks open); scan shift through
 16 chains of 580 and 581 flops with one lockup latch in 68 s; unit benches
 and the four-state reset run on the RTL and on ``6_final.v``.
 
+Views and a release-mode trial
+------------------------------
+
+``make views`` on r11's final database (commit ``55413bb`` in the same
+clone, 4 threads, 22 min) wrote the views and passed every check: the
+abstract against the reserved M7 tracks, the two-copy trial top, the
+hand-off SDCs on two copies (worst setup and hold +1.4 and +7.0 ps at SS,
++166.0 and +0.2 ps at FF in ``func``) and the Liberty views against flat
+timing (largest difference 4.6 ps at SS, ``s_axi_rdata[13]`` setup, and
+3.4 ps at FF, ``sr_data[45]`` setup). The small views went under
+``views/`` with ``[[rebuilt]]`` entries (commit ``eda2903``). A second
+write of the views from the same database gave the same eleven files
+byte for byte.
+
+With those entries, ``signoff run signoff/ldpc_decoder.toml --release``
+on the same layout and views, in the same clone at commit ``c04959a``,
+ended in 40 min::
+
+    PASS  rebuilt      9 of 9 items passed, 2 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+It is a trial and not the release run, which must start from a fresh
+clone with an empty build folder; ``lock`` was not applicable because the
+clone has no locked limits beside it.
+
 Internal hold margin
 --------------------
 

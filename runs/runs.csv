@@ -31,3 +31,4 @@ r10-drt,AO221x1 AO221x2 AO222x2 left out (52909 cells),detailed route over the c
 r11-drt,AO221x1 AO221x2 AO222x2 left out (52909 cells),detailed route over 5_2_route.odb with nothing changed (marker report),,,,,,0,1010 router markers after 2 iterations (62 min),,,,,every marker on a net with the tree's double-spacing rule: 518 M1 and 492 M2 spacing at pin access and rails
 r11-eco,AO221x1 AO221x2 AO222x2 left out (52909 cells),hold ECO and final report (flow extraction),28.8,0.0,187.9,0.0,1.9,0,0 router markers after 4 iterations (59 min),57623,8340,50.1,13.2,313 hold buffers; clock rules' M1 and M2 spacing at the layer's own for the ECO route; SRAMs 90.4 to 111.7 ps ahead at SS and 46.1 to 71.0 at FF
 r11-signoff,AO221x1 AO221x2 AO222x2 left out (52909 cells),whole sign-off run on the layout after the hold ECO,16.4,,176.4,,4.5,0,SIGNOFF PASS (0 router markers; 0 DRC beyond stock; LVS passes),57623,8340,,13.2,hold +16.6 SS +11.3 TT +4.5 FF; setup +16.4 SS; IR 1.31%; make signoff exited 0 with every own script passing
+r11-release-trial,AO221x1 AO221x2 AO222x2 left out (52909 cells),signoff run --release on r11's layout and views (not a clean rebuild),16.4,,176.4,,4.5,0,SIGNOFF PASS (29 passed; rebuilt 9 of 9; record 17 of 17),57623,8340,,13.2,trial only: lock not applicable in the clone; views written twice gave the same files
