@@ -41,8 +41,10 @@ route:
 final:
 	$(ORFS) finish
 
+# The GDS carries no date, so that a rebuild gives the same bytes
 gds:
 	$(ORFS) gds
+	python3 flow/gds_dates.py $(RESULTS)/6_final.gds
 
 # One step again from the saved database of the step before, whatever is
 # newer upstream: restart-cts, restart-5_1_grt, restart-5_2_route, ...
@@ -78,6 +80,7 @@ eco: eco-clock
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ORFS) do-6_report
 	$(ORFS) do-gds
+	python3 flow/gds_dates.py $(RESULTS)/6_final.gds
 
 # Through global placement, then the checks that must stop a landing
 ci-flow:
@@ -222,6 +225,15 @@ views-check:
 # The views that are kept in the repository
 VIEWS_KEPT := ldpc_decoder.lef ldpc_decoder.v ldpc_decoder.pg.v ldpc_decoder_ss.lib ldpc_decoder_ff.lib \
 	ldpc_decoder_func_ss.sdc ldpc_decoder_func_ff.sdc ldpc_decoder_shift_ss.sdc ldpc_decoder_shift_ff.sdc
+
+# Size and SHA-256 of the GDS, the SPEF files and the kept views, for the release record
+.PHONY: release-sums
+release-sums:
+	@for f in $(RESULTS)/6_final.gds $(VIEWS_DIR)/ldpc_decoder_ss.spef $(VIEWS_DIR)/ldpc_decoder_ff.spef \
+	    $(addprefix views/,$(VIEWS_KEPT)); do \
+	  test -f $$f || { echo "release-sums: missing $$f" >&2; exit 1; }; \
+	  printf '%s %12s  %s\n' "$$(sha256sum < $$f | cut -d' ' -f1)" "$$(stat -c %s $$f)" "$${f#$(CURDIR)/}"; \
+	done
 
 views-commit:
 	mkdir -p views

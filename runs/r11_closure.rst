@@ -166,6 +166,15 @@ ended in 40 min::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
+Sizes and SHA-256 (``make release-sums``; the GDS with its dates set to
+zero by ``flow/gds_dates.py``, which later GDS steps do themselves), for
+comparison with the release rebuild::
+
+    ca272e22a40946fd06860f3759fe9e26a54f8c728ddb0d5020cca5bfb1795400    107257286  6_final.gds (dates zeroed)
+    056472abad53574d1c8e90dc117f24bd7d3fa46c2d61124c45c0fc855b322cad    100293646  build/views/ldpc_decoder_ss.spef
+    334bd1d39d2374f0d6f0f3aa5d053e03b62c12d28a4df4fb8c663ca8f27b9a7b    100293646  build/views/ldpc_decoder_ff.spef
+    f8b07c7c1292b66f3ceac924a13e3797e5a5561e14cbd4a1ff4dbda7c48f16cd     15756541  views/ldpc_decoder.v
+
 It is a trial and not the release run, which must start from a fresh
 clone with an empty build folder; ``lock`` was not applicable because the
 clone has no locked limits beside it.
