@@ -226,6 +226,15 @@ views-check:
 VIEWS_KEPT := ldpc_decoder.lef ldpc_decoder.v ldpc_decoder.pg.v ldpc_decoder_ss.lib ldpc_decoder_ff.lib \
 	ldpc_decoder_func_ss.sdc ldpc_decoder_func_ff.sdc ldpc_decoder_shift_ss.sdc ldpc_decoder_shift_ff.sdc
 
+# Release: the whole rebuild, whose sign-off run carries the release bars
+# (nothing may be open), then the views' checks and the sums for the record.
+# Start it from a fresh clone with an empty build folder.
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
+	$(MAKE) views
+	$(MAKE) release-sums
+
 # Size and SHA-256 of the GDS, the SPEF files and the kept views, for the release record
 .PHONY: release-sums
 release-sums:

@@ -110,7 +110,10 @@ ECOs, the hand-off views, the whole `signoff` run, which compares those
 views with views/, and our own target scripts, outside CI;
 `SIGNOFF_ARGS=--record` renews the recorded figures), `make views` (the
 hand-off views of the final database and their checks), `make
-views-commit` (copies the small views into views/) and `make vectors`
+views-commit` (copies the small views into views/), `make release`
+(`make signoff` with the release bars on its sign-off run, then `make
+views` and `make release-sums`, the sizes and SHA-256 of the GDS, SPEF
+files and kept views) and `make vectors`
 (regenerates tests/cases from the model). Every stage runs on 12 threads.
 Builds go to build/, which is never committed.
 
