@@ -29,12 +29,14 @@ The flow stages up to the routed, filled and reported layout are r10's,
 made by ``make signoff`` in a fresh clone of ``ca74edb``. Between that commit
 and ``55413bb`` only ``flow/eco.tcl``, ``signoff/pending``, the README and
 the run records changed (``git diff --stat ca74edb 55413bb``), so make
-found every earlier stage up to date and ran from the clock trim on. The
-layout is the one that a clean checkout of ``55413bb`` builds, since r10's
+found every earlier stage up to date and ran from the clock trim on. A clean
+checkout of ``55413bb`` is expected to build the same layout, since r10's
 route repeated r09's exactly at the same thread count, but no single
-uninterrupted ``make signoff`` from an empty build folder has yet run on
-that commit. Its wall time is the sum of r10's 2 h 29 min to the reported
-layout and r11's 2 h 06 min: about 4 h 35 min.
+uninterrupted ``make signoff`` from an empty build folder has run on that
+commit or a later one. Its wall time is estimated as the sum of r10's
+2 h 29 min to the reported layout and r11's 2 h 06 min: about 4 h 35 min.
+Later commits add the views' write to ``make signoff`` and set the GDS's
+dates to zero; neither changes the layout.
 
 ``lock`` is not applicable in the clone, which has no locked limits beside
 it. ``signoff lock`` in the working copy compares them and passes.
