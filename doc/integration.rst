@@ -25,7 +25,8 @@ View                                Made by
 ``ldpc_decoder_ff.lib``             session with one corner, from the hand-off SDC without
                                     driving cells, with the derates folded back into each arc
 ``ldpc_decoder.v``                  ``flow/views/netlist.tcl``: the final netlist, as the flow's
-                                    ``6_final.v``
+                                    ``6_final.v``, with 64 net names cut back to ``rtl/``
+                                    (below)
 ``ldpc_decoder.pg.v``               the same with supply pins and the physical-only cells, for
                                     the top's LVS
 ``ldpc_decoder_MODE_CORNER.sdc``    ``flow/views/handoff_sdc.tcl``: the SDC of ``func`` and
@@ -37,6 +38,16 @@ View                                Made by
 
 The GDS and SPEF files are too large to keep in the repository. The release
 record gives their size and SHA-256.
+
+Synthesis names the result of the inlined Verilog function
+``gf_multiply`` after its source file with the checkout's absolute path,
+and 64 such nets of the check store reach the final database, for example
+``gf_multiply$func$/path/to/checkout/rtl/check_row.v:142$11665.$result[0]``.
+The netlist and SPEF views, and the sessions that write the Liberty and
+SDC views, rename them with the path cut back to ``rtl/`` before writing
+(``flow/views/names.tcl``; the database file stays as it is), so that a
+checkout anywhere writes the same views. The flow's own ``6_final.v`` and
+databases keep the full path in those 64 names.
 
 Physical view
 -------------

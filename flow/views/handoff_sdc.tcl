@@ -35,6 +35,8 @@ proc read_corner_liberty {corner} {
 
 read_corner_liberty $::env(VIEWS_CORNER)
 read_db $::env(VIEWS_ODB)
+source [file join [file dirname [info script]] names.tcl]
+views_relative_names
 read_spef $::env(VIEWS_SPEF)
 
 set ::clock_tree_built 1

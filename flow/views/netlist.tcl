@@ -6,6 +6,8 @@
 # tap cells hold devices in the GDS.
 
 read_db $::env(VIEWS_ODB)
+source [file join [file dirname [info script]] names.tcl]
+views_relative_names
 
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

@@ -5,6 +5,8 @@
 # ldpc_decoder_ff.spef, so that the top reads one file a corner.
 
 read_db $::env(VIEWS_ODB)
+source [file join [file dirname [info script]] names.tcl]
+views_relative_names
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 

@@ -7,6 +7,8 @@ foreach lib $::env([dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $::env(VIEWS_
   read_liberty $lib
 }
 read_db $::env(VIEWS_ODB)
+source [file join [file dirname [info script]] names.tcl]
+views_relative_names
 read_spef $::env(VIEWS_SPEF)
 
 # Constraints
