@@ -48,3 +48,10 @@ utl::info FLW 923 "swapped $swapped flops to SDFH, kept $kept synchronizer flops
 if {$left != $kept} {
   utl::error FLW 924 "[expr {$left - $kept}] flops have no scan twin"
 }
+
+# Net names without the checkout's path (flow/views/names.tcl): from here
+# on, the database, the final netlist, the GDS and the SPEF name the 64
+# check-store nets of the inlined gf_multiply after rtl/, wherever the
+# checkout lies.
+source [file join $::env(LDPC_FLOW_DIR) views names.tcl]
+views_relative_names

@@ -1,14 +1,18 @@
-# Net names of the views without the checkout's path
+# Net names without the checkout's path
 #
 # Yosys names the result of an inlined Verilog function after the source
 # file as it was read, with its absolute path
 # (gf_multiply$func$/path/to/checkout/rtl/check_row.v:142$11665.$result[0]),
 # and the flow keeps 64 such nets. A view written from a checkout elsewhere
-# would then differ from the committed one. Before a netlist or SPEF view
-# is written, each such net is renamed in the session (the database file is
-# not changed) with the path cut back to rtl/, in the netlist and the SPEF
-# alike. The database keeps the slashes of such a name escaped
-# (gf_multiply$func$\/path\/rtl\/check_row.v:...), and so does the new one.
+# would then differ from the committed one. Each such net is renamed with
+# the path cut back to rtl/: by the flow right after the scan flop swap at
+# the floorplan (flow/scan_swap.tcl), so that the databases, the final
+# netlist, the SPEF and the GDS are free of the path, and again in each
+# views session before a netlist or SPEF is written or read against the
+# database (nothing to do on a database that the flow renamed; the
+# database file is not changed). The database keeps the slashes of such a
+# name escaped (gf_multiply$func$\/path\/rtl\/check_row.v:...), and so
+# does the new one.
 proc views_relative_names {} {
   set renamed 0
   foreach net [[ord::get_db_block] getNets] {
