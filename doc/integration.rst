@@ -43,11 +43,16 @@ Synthesis names the result of the inlined Verilog function
 ``gf_multiply`` after its source file with the checkout's absolute path,
 and 64 such nets of the check store reach the final database, for example
 ``gf_multiply$func$/path/to/checkout/rtl/check_row.v:142$11665.$result[0]``.
-The netlist and SPEF views, and the sessions that write the Liberty and
-SDC views, rename them with the path cut back to ``rtl/`` before writing
-(``flow/views/names.tcl``; the database file stays as it is), so that a
-checkout anywhere writes the same views. The flow's own ``6_final.v`` and
-databases keep the full path in those 64 names.
+The flow renames them with the path cut back to ``rtl/`` right after the
+scan flop swap at the floorplan, and the views sessions do the same on the
+database that they read (``flow/views/names.tcl``), so that the netlist,
+SPEF and GDS do not depend on where the checkout lies. That is shown for
+the netlist and SPEF views (two checkouts, byte for byte) and for the flow
+up to placement (the same DEF but for the names); no whole run has yet
+been made with the flow's renaming. The layouts of runs r11
+and r12 were built before the flow did this: their databases and GDS
+(which carries net names as properties) keep the full path, and only their
+views are cut back.
 
 Physical view
 -------------

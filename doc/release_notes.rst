@@ -9,18 +9,25 @@ of commit ``5a67387``.
 Status
 ------
 
-The layout of run r11 is signed off: the whole sign-off run on it ended
-``SIGNOFF PASS ldpc_decoder: 27 passed`` with an empty pending list, and
-the project's own scripts of ``make signoff`` passed on it. The views below
-come from that layout, and their checks passed (``make views``).
+Release 1.0 is not yet out and is not tagged. The layout of run r11 is
+signed off: the whole sign-off run on it ended ``SIGNOFF PASS
+ldpc_decoder: 27 passed`` with an empty pending list, and the project's
+own scripts of ``make signoff`` passed on it.
 
-The release run is still to come: ``make signoff``, ``make views`` and
-``signoff run signoff/ldpc_decoder.toml --release`` on the final commit in
-a fresh clone with an empty build folder. r11 resumed the clean clone of
-run r10 after the hold ECO script was mended, so no single uninterrupted
-rebuild has yet produced these views. The release record, with the
-verdict as printed, the run times and the GDS and SPEF checksums, and the
-tag ``v1.0`` follow that run.
+The release run r12 (``make release`` in a fresh clone of ``46ec15b``
+with an empty build folder) built the same layout: each marker count and slack
+that its record compares equals r11's, and KLayout finds the two
+GDS files equal but for their net-name properties. Its sign-off run ended
+``SIGNOFF FAIL``, 29 passed and ``rebuilt`` failed, because the committed
+netlist views named 64 nets after the checkout's path (run record "r12:
+the release rebuild from a fresh clone"). The views and the flow now cut
+that path back to ``rtl/``. With the views written again, a
+``signoff run --release`` on r12's layout ended ``SIGNOFF PASS
+ldpc_decoder: 30 passed``, lock and rebuilt among them; it is a trial on a
+later commit's views, not the release run.
+
+What is still to come: a release run from a fresh clone of the final
+commit that ends SIGNOFF PASS, its record, and the tag ``v1.0``.
 
 Views
 -----
@@ -85,6 +92,10 @@ Known limits
   816 windows, as sign-off draws them.
 - Equivalence and RTL comparison ran with ``scan_en`` at 0; the scan chains
   are checked by the project's scan-shift run on the final netlist.
+- The layouts of r11 and r12 keep the checkout's path in 64 net names
+  (in the GDS as properties), so their GDS's SHA-256 holds only for a
+  rebuild at the same path; the flow now renames those nets, and the views
+  were always written without the path.
 - Wires that the hold ECO drew may sit at the plain M1 or M2 spacing from a
   clock wire, where the tree's rule asks for double.
 - A copy mirrored about the y axis falls 24 nm off the M7 grid when

@@ -32,3 +32,5 @@ r11-drt,AO221x1 AO221x2 AO222x2 left out (52909 cells),detailed route over 5_2_r
 r11-eco,AO221x1 AO221x2 AO222x2 left out (52909 cells),hold ECO and final report (flow extraction),28.8,0.0,187.9,0.0,1.9,0,0 router markers after 4 iterations (59 min),57623,8340,50.1,13.2,313 hold buffers; clock rules' M1 and M2 spacing at the layer's own for the ECO route; SRAMs 90.4 to 111.7 ps ahead at SS and 46.1 to 71.0 at FF
 r11-signoff,AO221x1 AO221x2 AO222x2 left out (52909 cells),whole sign-off run on the layout after the hold ECO,16.4,,176.4,,4.5,0,SIGNOFF PASS (0 router markers; 0 DRC beyond stock; LVS passes),57623,8340,,13.2,hold +16.6 SS +11.3 TT +4.5 FF; setup +16.4 SS; IR 1.31%; make signoff exited 0 with every own script passing
 r11-release-trial,AO221x1 AO221x2 AO222x2 left out (52909 cells),signoff run --release on r11's layout and views (not a clean rebuild),16.4,,176.4,,4.5,0,SIGNOFF PASS (29 passed; rebuilt 9 of 9; record 17 of 17),57623,8340,,13.2,trial only: lock not applicable in the clone; views written twice gave the same files
+r12-release,AO221x1 AO221x2 AO222x2 left out (52909 cells),make release from a fresh clone of 46ec15b (whole rebuild and release sign-off run),16.4,,176.4,,4.5,0,SIGNOFF FAIL (29 passed; rebuilt failed: the netlist views named 64 nets after the checkout path),57623,8340,,13.2,same layout as r11 (KLayout equal but for net-name properties); make signoff 4 h 42 min on 12 threads; every project script and every views check passes
+r12-trial,AO221x1 AO221x2 AO222x2 left out (52909 cells),signoff run --release on r12 layout with the views written again at c5d48fb (not a clean rebuild),16.4,,176.4,,4.5,0,SIGNOFF PASS (30 passed; lock and rebuilt 9 of 9 among them),57623,8340,,13.2,trial only: views written by a later commit on the release rebuild layout

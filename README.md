@@ -21,11 +21,25 @@ Run r11 is `make signoff` in the clean clone of run r10 (commit `ca74edb`),
 resumed on commit `55413bb`. Between the two commits only the hold ECO
 script, the pending list and the records changed, so every stage up to the
 routed and reported layout is r10's and make ran from the clock trim on.
-No single `make signoff` from an empty build folder has run on the final
-commit yet. The hand-off views of r11's layout are committed under views/
-and their checks pass; the release run (a fresh clone, `make signoff`,
-`make views`, `signoff run --release`), its record and the tag `v1.0` are
-still to come (Release notes, LDPC decoder block 1.0).
+
+Release 1.0 is **not out and not tagged**. Its release run r12, `make
+release` in a fresh clone of `46ec15b` with an empty build folder, built
+r11's layout again (each marker count and slack that its record compares
+is the same, and KLayout finds the GDS equal but for net-name
+properties) in 4 h 42 min to the end of `make signoff`. Its sign-off run
+ended `SIGNOFF FAIL ldpc_decoder (not signed off): 29 passed; failed:
+rebuilt`: the committed netlist views named 64 check-store nets after the
+checkout's path, which Yosys puts into the names of an inlined function's
+result. The views' scripts (commit `c5d48fb`) and the flow (commit
+`4622b25`, at the floorplan) now cut that path back to `rtl/`. With the views written again, `signoff
+run --release` on r12's layout ended `SIGNOFF PASS ldpc_decoder: 30
+passed` (lock and rebuilt among them); that is a trial on a later commit's
+views, not the release run, and the flow's renaming has been run only up
+to placement.
+A release run from a fresh clone of the final commit that ends SIGNOFF
+PASS, its record and the tag `v1.0` are still to come (run record "r12:
+the release rebuild from a fresh clone"; Release notes, LDPC decoder block
+1.0).
 
 The hold ECO had stalled in r10 on 1,010 M1 and M2 spacing markers that
 the router also reports over the unchanged routed layout. Its marker
@@ -83,7 +97,8 @@ Figures come from run r11 (run record "r11: the hold ECO routed, and the whole s
 SIGNOFF_ARGS=--record` on commit `55413bb`, whose stages up to the routed
 layout were built by `make signoff` in a fresh clone of `ca74edb` (run
 r10) and were up to date, and whose clock trim, hold ECO, final report,
-GDS, whole sign-off run and project scripts ran anew. The sign-off figures
+GDS, whole sign-off run and project scripts ran anew. The release rebuild
+r12 (commit `46ec15b`, from an empty build folder) gave the same figures. The sign-off figures
 are recorded in runs/signoff.csv, and signoff/pending is empty. The calibration and clock figures are
 in the run records of r09 and r11.
 
