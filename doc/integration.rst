@@ -48,8 +48,8 @@ scan flop swap at the floorplan, and the views sessions do the same on the
 database that they read (``flow/views/names.tcl``), so that the netlist,
 SPEF and GDS do not depend on where the checkout lies. That is shown for
 the netlist and SPEF views (two checkouts, byte for byte) and for the flow
-up to placement (the same DEF but for the names); no whole run has yet
-been made with the flow's renaming. The layouts of runs r11
+up to global route (the same DEF and route guides but for the names); no
+whole run has yet been made with the flow's renaming. The layouts of runs r11
 and r12 were built before the flow did this: their databases and GDS
 (which carries net names as properties) keep the full path, and only their
 views are cut back.

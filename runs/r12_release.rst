@@ -121,11 +121,12 @@ Liberty, SDC and LEF views equal the committed ones. The new
 The GDS's checksum depends on the checkout's path through the net names
 that it carries, so the sums below hold for a rebuild of this layout in a
 checkout at ``/work/release``. The flow now renames the same nets right
-after the scan flop swap at the floorplan (commit ``4622b25``). Synthesis,
-floorplan and placement with it, in another clone, gave the same
-``2_floorplan.odb`` and ``3_place.odb`` as r12, written out as DEF, once
-r12's path was cut back in the names (compared with ``cmp``); the stages
-from the clock tree on have not been run with it.
+after the scan flop swap at the floorplan (commit ``4622b25``). The flow
+with it, in another clone on 12 threads from synthesis to global route,
+gave the same ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb`` and
+``5_1_grt.odb`` as r12, written out as DEF, and the same route guides,
+once r12's path was cut back in the names (compared with ``cmp``); the
+detailed route and later stages have not been run with it.
 
 Views' checks
 -------------
@@ -200,5 +201,5 @@ Not done
   net names; only its views are cut back to ``rtl/``. So its GDS's SHA-256
   holds for a rebuild at the same path. The flow's renaming at the
   floorplan, which removes the path from all of them, has run only up to
-  placement.
+  global route.
 - The tag ``v1.0`` is not set.

@@ -35,7 +35,7 @@ result. The views' scripts (commit `c5d48fb`) and the flow (commit
 run --release` on r12's layout ended `SIGNOFF PASS ldpc_decoder: 30
 passed` (lock and rebuilt among them); that is a trial on a later commit's
 views, not the release run, and the flow's renaming has been run only up
-to placement.
+to global route (the same DEF and route guides as r12 but for the names).
 A release run from a fresh clone of the final commit that ends SIGNOFF
 PASS, its record and the tag `v1.0` are still to come (run record "r12:
 the release rebuild from a fresh clone"; Release notes, LDPC decoder block
