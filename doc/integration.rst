@@ -37,7 +37,8 @@ View                                Made by
 =================================== ===========================================================
 
 The GDS and SPEF files are too large to keep in the repository. The release
-record gives their size and SHA-256.
+record gives their size and SHA-256 (run record "r13: the release run of
+block 1.0").
 
 Synthesis names the result of the inlined Verilog function
 ``gf_multiply`` after its source file with the checkout's absolute path,
@@ -46,13 +47,14 @@ and 64 such nets of the check store reach the final database, for example
 The flow renames them with the path cut back to ``rtl/`` right after the
 scan flop swap at the floorplan, and the views sessions do the same on the
 database that they read (``flow/views/names.tcl``), so that the netlist,
-SPEF and GDS do not depend on where the checkout lies. That is shown for
-the netlist and SPEF views (two checkouts, byte for byte) and for the flow
-up to global route (the same DEF and route guides but for the names); no
-whole run has yet been made with the flow's renaming. The layouts of runs r11
-and r12 were built before the flow did this: their databases and GDS
-(which carries net names as properties) keep the full path, and only their
-views are cut back.
+SPEF and GDS do not depend on where the checkout lies. The release run r13
+is the first whole run with the flow's renaming: its netlist view equals
+the ones written in two other checkouts, and grep finds no checkout path
+in its netlist, SPEF or GDS (run record "r13: the release run of block
+1.0"). Its GDS and SPEF sums come from one checkout; no rebuild at another
+path has compared them. The layouts of runs r11 and r12 were built before
+the flow did this: their databases and GDS (which carries net names as
+properties) keep the full path, and only their views are cut back.
 
 Physical view
 -------------
@@ -196,7 +198,8 @@ to fail once on a bad input:
   (``s_axi_rdata[13]`` setup) and 3.4 ps at FF (``sr_data[45]`` setup).
 - On the views of run r11 the abstract check, the trial top and the SDC
   trials passed, the last with worst setup and hold slack of +1.4 and
-  +7.0 ps at SS and +166.0 and +0.2 ps at FF in ``func``.
+  +7.0 ps at SS and +166.0 and +0.2 ps at FF in ``func``. The release run
+  r13 gave the same figures for every views check.
 
 Known limits
 ------------

@@ -9,25 +9,22 @@ of commit ``5a67387``.
 Status
 ------
 
-Release 1.0 is not yet out and is not tagged. The layout of run r11 is
-signed off: the whole sign-off run on it ended ``SIGNOFF PASS
-ldpc_decoder: 27 passed`` with an empty pending list, and the project's
-own scripts of ``make signoff`` passed on it.
+Release 1.0 is signed off and tagged ``v1.0``. Its release run r13,
+``make release`` in a fresh clone of commit ``71a87ad`` with an empty
+build folder, ended ``SIGNOFF PASS ldpc_decoder: 30 passed; not
+applicable: frozen, antenna, levels, faults`` with the release bars, and
+every project script of ``make signoff`` and every check of ``make views``
+passed (run record "r13: the release run of block 1.0"). The pending list
+is empty. The tag is on the commit that adds r13's record, which changes
+only the run records, the README and these two documents; the design,
+flow, constraints, sign-off configuration and views are those of
+``71a87ad``.
 
-The release run r12 (``make release`` in a fresh clone of ``46ec15b``
-with an empty build folder) built the same layout: each marker count and slack
-that its record compares equals r11's, and KLayout finds the two
-GDS files equal but for their net-name properties. Its sign-off run ended
-``SIGNOFF FAIL``, 29 passed and ``rebuilt`` failed, because the committed
+The layout is that of runs r10 and r11, built again by r12 and r13. The
+release run r12, on ``46ec15b``, failed ``rebuilt`` because the committed
 netlist views named 64 nets after the checkout's path (run record "r12:
-the release rebuild from a fresh clone"). The views and the flow now cut
-that path back to ``rtl/``. With the views written again, a
-``signoff run --release`` on r12's layout ended ``SIGNOFF PASS
-ldpc_decoder: 30 passed``, lock and rebuilt among them; it is a trial on a
-later commit's views, not the release run.
-
-What is still to come: a release run from a fresh clone of the final
-commit that ends SIGNOFF PASS, its record, and the tag ``v1.0``.
+the release rebuild from a fresh clone"); the flow and the views scripts
+now cut that path back to ``rtl/``.
 
 Views
 -----
@@ -62,6 +59,8 @@ feeds are in the Integration of the LDPC decoder block.
 Figures of run r11
 ------------------
 
+The release run r13 gave the same figures.
+
 - Setup +16.4 ps at SS, +130.4 at TT, +176.4 at FF in ``func``; hold
   +16.6, +11.3 and +4.5 ps; ``shift`` setup +487.8 ps at SS.
 - 57,623 cells (52,909 after synthesis), 13.2% SLVT, 496,751 um of wire,
@@ -92,10 +91,11 @@ Known limits
   816 windows, as sign-off draws them.
 - Equivalence and RTL comparison ran with ``scan_en`` at 0; the scan chains
   are checked by the project's scan-shift run on the final netlist.
-- The layouts of r11 and r12 keep the checkout's path in 64 net names
-  (in the GDS as properties), so their GDS's SHA-256 holds only for a
-  rebuild at the same path; the flow now renames those nets, and the views
-  were always written without the path.
+- The GDS and SPEF sums of the release record come from one rebuild, in a
+  checkout at ``/work/release2``. No checkout path is left in their net
+  names, but no rebuild at another path has compared them. The GDS of the
+  earlier runs r11 and r12 keeps their checkout's path in 64 net names (as
+  properties).
 - Wires that the hold ECO drew may sit at the plain M1 or M2 spacing from a
   clock wire, where the tree's rule asks for double.
 - A copy mirrored about the y axis falls 24 nm off the M7 grid when

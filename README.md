@@ -9,37 +9,35 @@ limit and the counters. The block is built on ASAP7 at 1.06 GHz with ten
 SRAM macros and about 52,000 cells after synthesis, in Verilog, with
 OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Final layout, run r11](runs/img/r11_route.png)
+![Final layout, release run r13](runs/img/r13_route.png)
 
-The block is **signed off**: the whole sign-off run of run r11, on the
-layout after the hold ECO, ended `SIGNOFF PASS ldpc_decoder: 27 passed`
-with an empty pending list, and every project script of `make signoff`
-passed on the same layout. The four-lane RTL is frozen (commit `5a67387`,
-see the specification's RTL freeze section), and so is the outline.
+Release 1.0 is **signed off and tagged `v1.0`**. Its release run r13,
+`make release` in a fresh clone of commit `71a87ad` with an empty build
+folder, ended `SIGNOFF PASS ldpc_decoder: 30 passed; not applicable:
+frozen, antenna, levels, faults` with the release bars and an empty
+pending list; `lock` and `rebuilt` (the rebuilt views equal views/) are
+among the 30. Every project script of `make signoff` and every check of
+`make views` passed. `make signoff` took 3 h 46 min from the empty build
+folder and `make release` 4 h 01 min, on 12 threads. The tag is on the
+commit that adds r13's record, which changes only the records, this README
+and the two documents under doc/ (run record "r13: the release run of
+block 1.0"; Release notes, LDPC decoder block 1.0).
 
-Run r11 is `make signoff` in the clean clone of run r10 (commit `ca74edb`),
-resumed on commit `55413bb`. Between the two commits only the hold ECO
-script, the pending list and the records changed, so every stage up to the
-routed and reported layout is r10's and make ran from the clock trim on.
-
-Release 1.0 is **not out and not tagged**. Its release run r12, `make
-release` in a fresh clone of `46ec15b` with an empty build folder, built
-r11's layout again (each marker count and slack that its record compares
-is the same, and KLayout finds the GDS equal but for net-name
-properties) in 4 h 42 min to the end of `make signoff`. Its sign-off run
-ended `SIGNOFF FAIL ldpc_decoder (not signed off): 29 passed; failed:
-rebuilt`: the committed netlist views named 64 check-store nets after the
-checkout's path, which Yosys puts into the names of an inlined function's
-result. The views' scripts (commit `c5d48fb`) and the flow (commit
-`4622b25`, at the floorplan) now cut that path back to `rtl/`. With the views written again, `signoff
-run --release` on r12's layout ended `SIGNOFF PASS ldpc_decoder: 30
-passed` (lock and rebuilt among them); that is a trial on a later commit's
-views, not the release run, and the flow's renaming has been run only up
-to global route (the same DEF and route guides as r12 but for the names).
-A release run from a fresh clone of the final commit that ends SIGNOFF
-PASS, its record and the tag `v1.0` are still to come (run record "r12:
-the release rebuild from a fresh clone"; Release notes, LDPC decoder block
-1.0).
+The four-lane RTL is frozen (commit `5a67387`, see the specification's RTL
+freeze section), and so is the outline. r13 built the layout of runs r10
+to r12 again: the same router markers, ECO buffers, slacks, IR drop and
+sign-off figures, and KLayout finds its GDS equal to r12's but for
+net-name properties. Those properties are the one difference: Yosys
+names the result of an inlined function after the RTL's absolute path,
+and 64 check-store nets kept it up to r12, whose sign-off run failed
+`rebuilt` on the netlist views for that reason. The flow now cuts the path
+back to `rtl/` at the floorplan (commit `4622b25`) and the views scripts
+do the same (commit `c5d48fb`), so grep finds no checkout path in r13's
+netlist, SPEF and GDS (run record "r12: the release rebuild from a fresh
+clone"). Nothing is open: every target is met. The known limits (FF hold
++4.5 ps inside the block against the 6 ps that the ECO aims at, the DRC
+deck on 164 of 816 windows, no LVS deck in the kit, typical-only SRAM
+views with no layout) are listed in the release notes.
 
 The hold ECO had stalled in r10 on 1,010 M1 and M2 spacing markers that
 the router also reports over the unchanged routed layout. Its marker
@@ -97,8 +95,10 @@ Figures come from run r11 (run record "r11: the hold ECO routed, and the whole s
 SIGNOFF_ARGS=--record` on commit `55413bb`, whose stages up to the routed
 layout were built by `make signoff` in a fresh clone of `ca74edb` (run
 r10) and were up to date, and whose clock trim, hold ECO, final report,
-GDS, whole sign-off run and project scripts ran anew. The release rebuild
-r12 (commit `46ec15b`, from an empty build folder) gave the same figures. The sign-off figures
+GDS, whole sign-off run and project scripts ran anew. The release rebuilds
+r12 (commit `46ec15b`) and r13 (commit `71a87ad`, release 1.0), each from
+an empty build folder, gave the same figures, and r13's `record` item
+passed against them. The sign-off figures
 are recorded in runs/signoff.csv, and signoff/pending is empty. The calibration and clock figures are
 in the run records of r09 and r11.
 
