@@ -100,9 +100,9 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/ldpc_decoder.toml
 PLACED_GP      := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: test test-model test-rtl test-unit test-fourstate ci ci-checks signoff vectors
+.PHONY: test test-model test-rtl test-unit test-fourstate test-views ci ci-checks signoff vectors
 
-test: test-model test-rtl test-unit test-fourstate
+test: test-model test-rtl test-unit test-fourstate test-views
 
 test-model:
 	python3 tests/test_model.py
@@ -117,6 +117,10 @@ test-unit:
 test-fourstate:
 	tests/fourstate/run.sh
 
+# The kept hand-off SDCs are in the fixed order, which does not depend on write_sdc's
+test-views:
+	python3 tests/views/test_sdc_order.py
+
 ci-checks:
 	python3 signoff/scripts/floorplan_check.py $(PLACED_GP)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_GP) --out build/ci/early
@@ -124,7 +128,7 @@ ci-checks:
 vectors:
 	python3 model/gen_vectors.py
 
-CI_STEPS := test-model test-rtl test-unit test-fourstate ci-flow ci-checks
+CI_STEPS := test-model test-rtl test-unit test-fourstate test-views ci-flow ci-checks
 
 ci:
 	@passed=0; failed=0; \

@@ -30,7 +30,8 @@ View                                Made by
 ``ldpc_decoder.pg.v``               the same with supply pins and the physical-only cells, for
                                     the top's LVS
 ``ldpc_decoder_MODE_CORNER.sdc``    ``flow/views/handoff_sdc.tcl``: the SDC of ``func`` and
-                                    ``shift`` at SS and FF, with plain numbers
+                                    ``shift`` at SS and FF, with plain numbers, its lines
+                                    in the fixed order of ``flow/views/sdc_order.tcl``
 ``ldpc_decoder_ss.spef``,           ``flow/views/spef.tcl``: one OpenRCX extraction with the
 ``ldpc_decoder_ff.spef``            platform's rule set, written once for each corner
 ``6_final.gds``                     the flow's GDS, with the SRAMs as empty cells
