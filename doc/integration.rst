@@ -8,7 +8,9 @@ interface, and both supplies on M9. The controller's flash-channel buses may
 cross a copy on every third M7 track, and nothing else of the top may use M1
 to M8 over it. This note gives what the top must know to place, route, time
 and check the copies. The ports and their protocol are in the Interface of
-the LDPC decoder, and each figure here names the run that gave it.
+the LDPC decoder, and each figure here names the run that gave it. The
+views are those of release 1.0.1 (commit ``026eb8a``), signed off by its
+release run r14.
 
 Views
 -----
@@ -38,8 +40,8 @@ View                                Made by
 =================================== ===========================================================
 
 The GDS and SPEF files are too large to keep in the repository. The release
-record gives their size and SHA-256 (run record "r13: the release run of
-block 1.0").
+record gives their size and SHA-256 (run record "r14: the release run of
+block 1.0.1"). They are the same files as release 1.0's.
 
 Synthesis names the result of the inlined Verilog function
 ``gf_multiply`` after its source file with the checkout's absolute path,
@@ -48,12 +50,10 @@ and 64 such nets of the check store reach the final database, for example
 The flow renames them with the path cut back to ``rtl/`` right after the
 scan flop swap at the floorplan, and the views sessions do the same on the
 database that they read (``flow/views/names.tcl``), so that the netlist,
-SPEF and GDS do not depend on where the checkout lies. The release run r13
-is the first whole run with the flow's renaming: its netlist view equals
-the ones written in two other checkouts, and grep finds no checkout path
-in its netlist, SPEF or GDS (run record "r13: the release run of block
-1.0"). Its GDS and SPEF sums come from one checkout; no rebuild at another
-path has compared them. The layouts of runs r11 and r12 were built before
+SPEF and GDS do not depend on where the checkout lies. The release runs
+r13 and r14 and a rebuild of 1.0 at a second path gave the same GDS and
+SPEF sums, and grep finds no checkout path in r13's netlist, SPEF or GDS
+(run record "r13: the release run of block 1.0"). The layouts of runs r11 and r12 were built before
 the flow did this: their databases and GDS (which carries net names as
 properties) keep the full path, and only their views are cut back.
 
@@ -199,8 +199,8 @@ to fail once on a bad input:
   (``s_axi_rdata[13]`` setup) and 3.4 ps at FF (``sr_data[45]`` setup).
 - On the views of run r11 the abstract check, the trial top and the SDC
   trials passed, the last with worst setup and hold slack of +1.4 and
-  +7.0 ps at SS and +166.0 and +0.2 ps at FF in ``func``. The release run
-  r13 gave the same figures for every views check.
+  +7.0 ps at SS and +166.0 and +0.2 ps at FF in ``func``. The release runs
+  r13 and r14 gave the same figures for every views check.
 
 Known limits
 ------------

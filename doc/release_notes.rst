@@ -1,30 +1,70 @@
-Release notes, LDPC decoder block 1.0
-======================================
+Release notes, LDPC decoder block
+=================================
 
-Release 1.0 is the first hand-off of ``ldpc_decoder`` to the controller's
-team: the four-lane decoder of the (2048, 1792) GF(16) code on ASAP7 at
-1.06 GHz, 338.364 x 232.74 um with its ten SRAMs, built from the frozen RTL
-of commit ``5a67387``.
+``ldpc_decoder`` is the four-lane decoder of the (2048, 1792) GF(16) code
+on ASAP7 at 1.06 GHz, 338.364 x 232.74 um with its ten SRAMs, built from
+the frozen RTL of commit ``5a67387``. Release 1.0 was its first hand-off to
+the controller's team, and release 1.0.1 replaces it.
 
-Status
-------
+Releases
+--------
 
-Release 1.0 is signed off and tagged ``v1.0``. Its release run r13,
-``make release`` in a fresh clone of commit ``71a87ad`` with an empty
-build folder, ended ``SIGNOFF PASS ldpc_decoder: 30 passed; not
-applicable: frozen, antenna, levels, faults`` with the release bars, and
-every project script of ``make signoff`` and every check of ``make views``
-passed (run record "r13: the release run of block 1.0"). The pending list
-is empty. The tag is on the commit that adds r13's record, which changes
-only the run records, the README and these two documents; the design,
-flow, constraints, sign-off configuration and views are those of
-``71a87ad``.
+======== ================================ ============ ===========================================
+Release  Commit                           Release run  Result
+======== ================================ ============ ===========================================
+1.0      ``71a87ad``, record ``0849436``  r13          ``SIGNOFF PASS``, 30 items, in r13. A clean
+                                                       rebuild of ``0849436`` at a second path
+                                                       failed ``rebuilt`` on the line order of two
+                                                       SDC views.
+1.0.1    ``026eb8a``                      r14          ``SIGNOFF PASS``, 30 items, with
+                                                       ``rebuilt`` 9 of 9.
+======== ================================ ============ ===========================================
 
-The layout is that of runs r10 and r11, built again by r12 and r13. The
-release run r12, on ``46ec15b``, failed ``rebuilt`` because the committed
-netlist views named 64 nets after the checkout's path (run record "r12:
-the release rebuild from a fresh clone"); the flow and the views scripts
-now cut that path back to ``rtl/``.
+Release 1.0.1 is the signed-off release. It has the layout of 1.0, and its
+hand-off SDCs carry the same lines in a fixed order. Neither release is
+tagged in the repository: a clone of it shows no tag.
+
+Release 1.0.1
+-------------
+
+Release 1.0 was rebuilt as a new user would, from a fresh clone of
+``0849436`` at a second path on another machine, with an empty build
+folder, and ``make release`` on 12 threads. Every stage repeated r13. The
+detailed route went 14,320, 1,371, 582, 10 and 0 markers, and the ECO route
+338, 29, 25 and 0. The sign-off figures equal r13's, every project script
+passed, and the GDS and both SPEF files have r13's SHA-256. The sign-off
+run itself failed on one item::
+
+    FAIL  rebuilt      7 of 9 items passed, 1 s
+            fail views/ldpc_decoder_func_ss.sdc: differs from build/views/ldpc_decoder_func_ss.sdc
+            fail views/ldpc_decoder_shift_ss.sdc: differs from build/views/ldpc_decoder_shift_ss.sdc
+    SIGNOFF FAIL ldpc_decoder (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+The two files differed in line order alone. ``write_sdc`` lists the
+lib-cell derates of the two SRAMs in the order of the cells in memory, so
+the rebuild put ``fakeram7_256x256`` after ``fakeram_256x128`` where
+``views/`` had it before. The committed views of 1.0 already had the two in
+different orders at SS and at FF. Since ``make release`` stops at a failed
+verdict, ``make views`` and ``make release-sums`` did not run there. 1.0 was
+signed off on runs in which that order happened to match.
+
+In 1.0.1 the hand-off SDC script writes every run of lines whose order
+carries no meaning (derates, port delays, loads, driving cells, clock
+uncertainties and exceptions) in a fixed order, by object and then by line
+(``flow/views/sdc_order.tcl``). It stops where two lines of such a run set
+the same thing, since the order would then decide which one holds. The
+constraints are unchanged. ``make test-views``, a CI step, checks that the
+kept SDC views are in that order and that eight shuffles of each give them
+back. The layout is that of 1.0.
+
+Its release run r14, ``make release`` in a fresh clone of ``026eb8a`` at
+another path with an empty build folder, ended ``SIGNOFF PASS
+ldpc_decoder: 30 passed; not applicable: frozen, antenna, levels, faults``
+with the release bars. ``lock``, ``rebuilt`` (9 of 9) and ``record`` (17
+of 17) are among the 30, and every project script and views check passed.
+Its figures are r13's, and its GDS and both SPEF files have r13's SHA-256.
+The views written from r14's layout in a third clone equal the kept ones
+byte for byte (run record "r14: the release run of block 1.0.1").
 
 Views
 -----
@@ -44,7 +84,7 @@ File                              Contents
 ``ldpc_decoder.v``                Final netlist
 ``ldpc_decoder.pg.v``             Final netlist with supply pins, for the top's LVS
 ``ldpc_decoder_func_ss.sdc``,     Hand-off constraints of each mode and corner,
-``ldpc_decoder_func_ff.sdc``,     with plain numbers
+``ldpc_decoder_func_ff.sdc``,     with plain numbers, lines in a fixed order
 ``ldpc_decoder_shift_ss.sdc``,
 ``ldpc_decoder_shift_ff.sdc``
 ``6_final.gds`` (not kept)        Layout, the SRAMs as empty cells
@@ -59,7 +99,7 @@ feeds are in the Integration of the LDPC decoder block.
 Figures of run r11
 ------------------
 
-The release run r13 gave the same figures.
+The release runs r13 and r14 gave the same figures.
 
 - Setup +16.4 ps at SS, +130.4 at TT, +176.4 at FF in ``func``; hold
   +16.6, +11.3 and +4.5 ps; ``shift`` setup +487.8 ps at SS.
@@ -91,11 +131,10 @@ Known limits
   816 windows, as sign-off draws them.
 - Equivalence and RTL comparison ran with ``scan_en`` at 0; the scan chains
   are checked by the project's scan-shift run on the final netlist.
-- The GDS and SPEF sums of the release record come from one rebuild, in a
-  checkout at ``/work/release2``. No checkout path is left in their net
-  names, but no rebuild at another path has compared them. The GDS of the
-  earlier runs r11 and r12 keeps their checkout's path in 64 net names (as
-  properties).
+- The GDS and SPEF sums of the release records do not depend on the
+  checkout's path: r13, r14 and the rebuild of 1.0 at a second path gave
+  the same sums. The GDS of the earlier runs r11 and r12 keeps their
+  checkout's path in 64 net names (as properties).
 - Wires that the hold ECO drew may sit at the plain M1 or M2 spacing from a
   clock wire, where the tree's rule asks for double.
 - A copy mirrored about the y axis falls 24 nm off the M7 grid when

@@ -97,10 +97,10 @@ Why the netlist views differed
 Yosys names the result of an inlined Verilog function after its source
 file with the path as it was read, and the flow reads the RTL by absolute
 path. 64 such nets of the check store reach the final database, for
-example::
+example (with the absolute path of the checkout shown as a placeholder)::
 
-    u_check_store/gen_row[0].u_check_row/gf_multiply$func$/var/cache/ldpc/r10/rtl/check_row.v:142$11665.$result[0]   (views/ of r11)
-    u_check_store/gen_row[0].u_check_row/gf_multiply$func$/work/release/rtl/check_row.v:142$11665.$result[0]         (r12)
+    u_check_store/gen_row[0].u_check_row/gf_multiply$func$<r10's checkout>/rtl/check_row.v:142$11665.$result[0]   (views/ of r11)
+    u_check_store/gen_row[0].u_check_row/gf_multiply$func$<r12's checkout>/rtl/check_row.v:142$11665.$result[0]   (r12)
 
 The committed netlist views came from r11's clone, so a checkout anywhere
 else writes other names. Replacing the one path by the other in r12's
@@ -113,14 +113,14 @@ each views session, with the path cut back to ``rtl/``, before a netlist
 or SPEF is written or a SPEF is read against the database; it stops if a
 name with a path is left (seen stopping on a copy whose pattern matched
 nothing). Written with it, the netlist and both SPEF views from r12's
-database in a clone at ``/var/cache/ldpc/vt_a`` and from r11's database in
-a clone at ``/var/cache/ldpc/vt_b`` are equal byte for byte, and the
+database in one clone and from r11's database in a clone at a third path
+are equal byte for byte, and the
 Liberty, SDC and LEF views equal the committed ones. The new
 ``views/ldpc_decoder.v`` and ``views/ldpc_decoder.pg.v`` are r12's.
 
 The GDS's checksum depends on the checkout's path through the net names
 that it carries, so the sums below hold for a rebuild of this layout in a
-checkout at ``/work/release``. The flow now renames the same nets right
+checkout at r12's path. The flow now renames the same nets right
 after the scan flop swap at the floorplan (commit ``4622b25``). The flow
 with it, in another clone on 12 threads from synthesis to global route,
 gave the same ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb`` and

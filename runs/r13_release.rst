@@ -8,7 +8,7 @@ r13: the release run of block 1.0
    pictures byte for byte.
 
 Run r13 is the release run of block 1.0 on commit ``71a87ad``: a fresh
-clone at ``/work/release2``, placed beside the locked limits, with build/
+clone at a path of its own, placed beside the locked limits, with build/
 linked to an empty folder, and ``make release``, which is
 
 1. ``make signoff SIGNOFF_ARGS=--release``: every flow stage from
@@ -21,7 +21,7 @@ linked to an empty folder, and ``make release``, which is
 
 The sign-off run ended::
 
-    signoff 1.6d: ldpc_decoder (block, asap7); logs in /var/cache/ldpc/release2/build/signoff/ldpc_decoder
+    signoff 1.6d: ldpc_decoder (block, asap7); logs in <build folder>/signoff/ldpc_decoder
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
     PASS  rebuilt      9 of 9 items passed, 1 s
@@ -141,8 +141,8 @@ r12's.
 The checkout's path
 -------------------
 
-``grep`` finds no ``/work/`` in r13's GDS, in the flow's SPEF and in both
-SPEF views, and no ``release2`` in the flow's ``6_final.v`` and DEF or in
+``grep`` finds no part of the checkout's path in r13's GDS, in the flow's
+SPEF and in both SPEF views, and none in the flow's ``6_final.v`` and DEF or in
 the netlist view; the 64 names read ``gf_multiply$func$rtl/check_row.v...``
 in each. The netlist views written by the run equal the committed ones
 (``rebuilt``), which were written in two other checkouts. The GDS and
@@ -186,13 +186,14 @@ Sums
 The Liberty, SDC and LEF sums equal r12's; the GDS and SPEF files are
 shorter than r12's by the path that r12's names carried.
 
-Release commit and tag
-----------------------
+Release commit
+--------------
 
-The release run ran on ``71a87ad``. The tag ``v1.0`` is set on the commit
-that adds this record, which changes only the run records, the README, the
-release notes and the integration note: the RTL, flow, constraints,
-sign-off configuration and views are those of ``71a87ad``.
+The release run ran on ``71a87ad``. The commit that adds this record
+changes only the run records, the README, the release notes and the
+integration note: the RTL, flow, constraints, sign-off configuration and
+views are those of ``71a87ad``. A tag ``v1.0`` was set on that commit in
+the working checkout only, and the repository carries no tag.
 
 Pending
 -------

@@ -35,3 +35,4 @@ r11-release-trial,AO221x1 AO221x2 AO222x2 left out (52909 cells),signoff run --r
 r12-release,AO221x1 AO221x2 AO222x2 left out (52909 cells),make release from a fresh clone of 46ec15b (whole rebuild and release sign-off run),16.4,,176.4,,4.5,0,SIGNOFF FAIL (29 passed; rebuilt failed: the netlist views named 64 nets after the checkout path),57623,8340,,13.2,same layout as r11 (KLayout equal but for net-name properties); make signoff 4 h 42 min on 12 threads; every project script and every views check passes
 r12-trial,AO221x1 AO221x2 AO222x2 left out (52909 cells),signoff run --release on r12 layout with the views written again at c5d48fb (not a clean rebuild),16.4,,176.4,,4.5,0,SIGNOFF PASS (30 passed; lock and rebuilt 9 of 9 among them),57623,8340,,13.2,trial only: views written by a later commit on the release rebuild layout
 r13-release,AO221x1 AO221x2 AO222x2 left out (52909 cells),make release from a fresh clone of 71a87ad (whole rebuild and release sign-off run),16.4,,176.4,,4.5,0,SIGNOFF PASS (30 passed; lock and rebuilt 9 of 9 among them),57623,8340,,13.2,release 1.0: same layout as r12 (KLayout equal but for net-name properties); no checkout path in netlist or GDS; make signoff 3 h 46 min on 12 threads; every project script and every views check passes
+r14-release,AO221x1 AO221x2 AO222x2 left out (52909 cells),make release from a fresh clone of 026eb8a (whole rebuild and release sign-off run),16.4,,176.4,,4.5,0,SIGNOFF PASS (30 passed; lock and rebuilt 9 of 9 among them),57623,8340,,13.2,release 1.0.1: hand-off SDCs in a fixed line order; same layout as r13 (same GDS and SPEF SHA-256 and picture); make signoff 2 h 52 min on 12 threads; every project script and every views check passes

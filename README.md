@@ -9,35 +9,45 @@ limit and the counters. The block is built on ASAP7 at 1.06 GHz with ten
 SRAM macros and about 52,000 cells after synthesis, in Verilog, with
 OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Final layout, release run r13](runs/img/r13_route.png)
+![Final layout, release run r14](runs/img/r14_route.png)
 
-Release 1.0 is **signed off and tagged `v1.0`**. Its release run r13,
-`make release` in a fresh clone of commit `71a87ad` with an empty build
-folder, ended `SIGNOFF PASS ldpc_decoder: 30 passed; not applicable:
-frozen, antenna, levels, faults` with the release bars and an empty
-pending list; `lock` and `rebuilt` (the rebuilt views equal views/) are
-among the 30. Every project script of `make signoff` and every check of
-`make views` passed. `make signoff` took 3 h 46 min from the empty build
-folder and `make release` 4 h 01 min, on 12 threads. The tag is on the
-commit that adds r13's record, which changes only the records, this README
-and the two documents under doc/ (run record "r13: the release run of
-block 1.0"; Release notes, LDPC decoder block 1.0).
+Release 1.0.1 is **signed off**. Its release run r14, `make release` in a
+fresh clone of commit `026eb8a` with an empty build folder, ended `SIGNOFF
+PASS ldpc_decoder: 30 passed; not applicable: frozen, antenna, levels,
+faults` with the release bars and an empty pending list. `lock`, `rebuilt`
+(9 of 9 views equal to views/) and `record` are among the 30, and every
+project script of `make signoff` and every check of `make views` passed
+(run record "r14: the release run of block 1.0.1"). The layout is 1.0's,
+and the GDS and both SPEF files have r13's SHA-256.
+
+| Release | Commit | Release run | Result |
+| --- | --- | --- | --- |
+| 1.0 | `71a87ad` (record in `0849436`) | r13 | SIGNOFF PASS in r13. A clean rebuild of `0849436` at a second path failed `rebuilt` on the line order of two SDC views |
+| 1.0.1 | `026eb8a` | r14 | SIGNOFF PASS, 30 items, with `rebuilt` 9 of 9 |
+
+Release 1.0's clean rebuild, from a fresh clone of `0849436` at a second
+path on another machine, repeated r13 exactly: the same router and ECO
+markers, setup +16.4 ps at SS and hold +4.5 ps at FF, 57,623 cells,
+87.7 mW, 4,698 cycles, and r13's GDS and SPEF sums. It failed `rebuilt`,
+and only that item, because `write_sdc` wrote the two SRAM derate lines
+of `ldpc_decoder_func_ss.sdc` and `ldpc_decoder_shift_ss.sdc` in the other
+order. 1.0 was signed off on runs in which that order happened to match.
+Release 1.0.1 writes the hand-off SDCs in a fixed order
+(`flow/views/sdc_order.tcl`) and changes nothing else. Neither release
+carries a tag in the repository.
 
 The four-lane RTL is frozen (commit `5a67387`, see the specification's RTL
-freeze section), and so is the outline. r13 built the layout of runs r10
-to r12 again: the same router markers, ECO buffers, slacks, IR drop and
-sign-off figures, and KLayout finds its GDS equal to r12's but for
-net-name properties. Those properties are the one difference: Yosys
-names the result of an inlined function after the RTL's absolute path,
-and 64 check-store nets kept it up to r12, whose sign-off run failed
-`rebuilt` on the netlist views for that reason. The flow now cuts the path
-back to `rtl/` at the floorplan (commit `4622b25`) and the views scripts
-do the same (commit `c5d48fb`), so grep finds no checkout path in r13's
-netlist, SPEF and GDS (run record "r12: the release rebuild from a fresh
-clone"). Nothing is open: every target is met. The known limits (FF hold
-+4.5 ps inside the block against the 6 ps that the ECO aims at, the DRC
-deck on 164 of 816 windows, no LVS deck in the kit, typical-only SRAM
-views with no layout) are listed in the release notes.
+freeze section), and so is the outline. r13 and r14 built the layout of
+runs r10 to r12 again, with the same router markers, ECO buffers, slacks,
+IR drop and sign-off figures. Yosys names the result of an inlined
+function after the RTL's absolute path, so up to r12 the netlist views
+differed from one checkout to the next. The flow now cuts that path back
+to `rtl/` at the floorplan (commit `4622b25`) and the views scripts do the
+same (commit `c5d48fb`). Nothing is open, and every target is met. The
+known limits are listed in the release notes: FF hold +4.5 ps inside the
+block against the 6 ps that the ECO aims at, the DRC deck on 164 of 816
+windows, no LVS deck in the kit, and typical-only SRAM views with no
+layout.
 
 The hold ECO had stalled in r10 on 1,010 M1 and M2 spacing markers that
 the router also reports over the unchanged routed layout. Its marker
@@ -96,9 +106,10 @@ SIGNOFF_ARGS=--record` on commit `55413bb`, whose stages up to the routed
 layout were built by `make signoff` in a fresh clone of `ca74edb` (run
 r10) and were up to date, and whose clock trim, hold ECO, final report,
 GDS, whole sign-off run and project scripts ran anew. The release rebuilds
-r12 (commit `46ec15b`) and r13 (commit `71a87ad`, release 1.0), each from
-an empty build folder, gave the same figures, and r13's `record` item
-passed against them. The sign-off figures
+r12 (commit `46ec15b`), r13 (commit `71a87ad`, release 1.0) and r14
+(commit `026eb8a`, release 1.0.1), each from an empty build folder, gave
+the same figures, and the `record` items of r13 and r14 passed against
+them. The sign-off figures
 are recorded in runs/signoff.csv, and signoff/pending is empty. The calibration and clock figures are
 in the run records of r09 and r11.
 
@@ -114,7 +125,8 @@ The test command is
     make ci
 
 It runs the model's self-checks, `signoff run --only lock,design,bench,mutants,coverage`,
-the unit benches, the four-state reset run, the flow through global
+the unit benches, the four-state reset run, the order check of the kept
+SDC views (`make test-views`), the flow through global
 placement with its stop conditions, the floorplan and scan check, and
 `signoff run --early` on the placed database. Other targets: `make test`
 (the simulation part alone), `make synth`, `make place`, `make cts`,
