@@ -55,14 +55,25 @@ restart-%:
 #
 # The flow's own 6_1_fill.odb and the extraction of its final report are
 # kept as 6_1_fill_flow.odb and 6_final_flow.spef. The clock trim reads them
-# and writes 6_1_fill_clock.odb without touching a wire. The hold ECO reads
-# that database on the same extraction and writes 6_1_fill.odb, the last
-# change to the layout, and the final report, netlist and GDS are made again
-# from it. ECO_HOLD_MARGIN is the block's internal hold margin in ps
-# (Implementation flow, Hold ECO).
+# and writes 6_1_fill_clock.odb without touching a wire. The hold ECO then
+# runs in at most two rounds, each a stage with its own database, so that a
+# stopped build resumes after the last finished round. A round repairs with
+# both corners loaded and routes, and its written database is judged on a
+# fresh extraction at each corner alone. Round 2 runs only where round 1
+# left hold under ECO_HOLD_MARGIN, the block's internal hold margin in ps
+# (Implementation flow, Hold ECO), and aims higher by what round 1's route
+# took back. The last round's database becomes 6_1_fill.odb, the last change
+# to the layout, and the final report, netlist and GDS are made again from
+# it.
 ECO_HOLD_MARGIN ?= 6
-FLOW_FILL := $(RESULTS)/6_1_fill_flow.odb
-FLOW_SPEF := $(RESULTS)/6_final_flow.spef
+# Round 1 aims above the margin by what release 1.0's ECO route took back
+# at FF (6.0 ps repaired, 1.9 ps on the flow's extraction after the route)
+ECO_HOLD_AIM    ?= 10
+ECO_SETUP_MARGIN ?= 12
+FLOW_FILL  := $(RESULTS)/6_1_fill_flow.odb
+FLOW_SPEF  := $(RESULTS)/6_final_flow.spef
+CLOCK_FILL := $(RESULTS)/6_1_fill_clock.odb
+JUDGE_CORNERS := slow typical fast
 
 # Kept once for each detailed route, right after the flow's final report
 $(FLOW_FILL): $(RESULTS)/5_route.odb
@@ -70,14 +81,62 @@ $(FLOW_FILL): $(RESULTS)/5_route.odb
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill_flow.sdc
 	cp $(RESULTS)/6_final.spef $(FLOW_SPEF)
 
-eco-clock: $(FLOW_FILL)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock \
-	  ECO_IN=$(FLOW_FILL) ECO_OUT=$(RESULTS)/6_1_fill_clock.odb ECO_SPEF=$(FLOW_SPEF)
+eco-clock: $(CLOCK_FILL)
 
-eco: eco-clock
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_IN=$(RESULTS)/6_1_fill_clock.odb ECO_OUT=$(RESULTS)/6_1_fill.odb ECO_SPEF=$(FLOW_SPEF) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+$(CLOCK_FILL): $(FLOW_FILL)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock \
+	  ECO_IN=$(FLOW_FILL) ECO_OUT=$(CLOCK_FILL) ECO_SPEF=$(FLOW_SPEF)
+
+# judge_round,DATABASE: fresh extraction, then each corner alone
+define judge_round
+	rm -f $(1:.odb=.judge) $(1:.odb=.judge.tmp)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_judge.tcl RUN_LOG_NAME_STEM=$(notdir $(1:.odb=))_extract \
+	  ECO_JUDGE_STEP=extract ECO_IN=$(1) ECO_JUDGE_SPEF=$(1:.odb=.spef)
+	for corner in $(JUDGE_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_judge.tcl RUN_LOG_NAME_STEM=$(notdir $(1:.odb=))_judge_$$corner \
+	    CORNERS=$$corner ECO_JUDGE_STEP=corner ECO_IN=$(1) ECO_JUDGE_SPEF=$(1:.odb=.spef) \
+	    ECO_JUDGE_OUT=$(1:.odb=.judge.tmp) || exit 1; \
+	done
+	test "$$(wc -l < $(1:.odb=.judge.tmp))" -eq 3
+	mv $(1:.odb=.judge.tmp) $(1:.odb=.judge)
+endef
+
+# Worst hold of a judgement over its corners, in ps
+judged_hold = $$(awk 'NR == 1 || $$3 < worst { worst = $$3 } END { print worst }' $(1))
+
+ECO1 := $(RESULTS)/6_1_fill_eco1.odb
+ECO2 := $(RESULTS)/6_1_fill_eco2.odb
+
+$(ECO1): $(CLOCK_FILL)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
+	  ECO_IN=$(CLOCK_FILL) ECO_OUT=$(ECO1) ECO_SPEF=$(FLOW_SPEF) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_AIM) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+
+$(ECO1:.odb=.judge): $(ECO1)
+	$(call judge_round,$(ECO1))
+
+$(ECO2): $(ECO1:.odb=.judge)
+	@hold=$(call judged_hold,$<); \
+	if awk -v hold=$$hold -v margin=$(ECO_HOLD_MARGIN) 'BEGIN { exit !(hold >= margin) }'; then \
+	  echo "eco: round 1 judged $$hold ps, at or above $(ECO_HOLD_MARGIN) ps; no round 2"; \
+	  cp $(ECO1) $(ECO2); cp $(ECO1:.odb=.sdc) $(ECO2:.odb=.sdc); cp $< $(ECO2:.odb=.judge); \
+	else \
+	  aim=$$(awk -v hold=$$hold -v aim=$(ECO_HOLD_AIM) -v margin=$(ECO_HOLD_MARGIN) \
+	    'BEGIN { printf "%.1f", margin + (aim - hold) }'); \
+	  echo "eco: round 1 judged $$hold ps, under $(ECO_HOLD_MARGIN) ps; round 2 aims at $$aim ps"; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 \
+	    ECO_IN=$(ECO1) ECO_OUT=$(ECO2) ECO_SPEF=$(ECO1:.odb=.spef) \
+	    ECO_HOLD_MARGIN=$$aim ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) || exit 1; \
+	  $(MAKE) --no-print-directory eco-judge2; \
+	fi
+
+.PHONY: eco-judge2
+eco-judge2:
+	$(call judge_round,$(ECO2))
+
+eco: $(ECO2)
+	cp $(ECO2) $(RESULTS)/6_1_fill.odb
+	cp $(ECO2:.odb=.sdc) $(RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report
 	$(ORFS) do-gds
 	python3 flow/gds_dates.py $(RESULTS)/6_final.gds

@@ -8,7 +8,8 @@ fault below was shown with a failing case, and the plan was changed before the
 RTL was written. The move from eight lanes to four changed the architecture,
 so the revised plan was reviewed in the same way before the RTL changed, and
 R11 to R14 are its findings. R15 to R19 come from the same kind of review
-of the closure and hand-off plan. The covering test or run is the one that would
+of the closure and hand-off plan, and R20 to R23 from the review of the
+plan for release 1.1. The covering test or run is the one that would
 show the fault if it came back. Bench runs are named by their plusargs
 (``test=...``).
 
@@ -256,6 +257,56 @@ show the fault if it came back. Bench runs are named by their plusargs
        exceptions by instance pattern.
      - A trial top that reads the hand-off SDC for two copies and reports no
        unconstrained endpoint and the port slack of the block alone.
+   * - R20
+     - A loop of repair and route rounds does not fit in a session. The ECO
+       of run r11 took wires off its 626 nets only, yet its route swept the
+       whole die (30 and 27 min for its first two iterations, 59 min in
+       all), and the stage took 50 min to 1 h 07 min in r12 and r13. Three
+       rounds would take ``make release`` from 4 h 01 min to 6 to 7.5 h, and
+       one route took 4.1 of the 6 ps back at FF, so a second round need not
+       close it either.
+     - High
+     - Round 1 aims above the 6 ps margin by what the route of 1.0 took back
+       at FF. At most one more round, as its own make stage with its own
+       database, so that a stopped build resumes after the last finished
+       round. Nothing relies on the route touching only changed nets.
+     - The ECO lines of the run record for each round (hold before and
+       after at SS and FF, buffers, route iterations, minutes) and the wall
+       time of ``make signoff``.
+   * - R21
+     - An extraction inside the ECO session before the database is written
+       drops the route's patches. In run r07 an ECO that extracted and then
+       wrote its database kept 305,275 route segments of 1,367,423, and a
+       round that routes, extracts, finds its margin and then writes would
+       do the same.
+     - Medium
+     - Each round writes its database right after the route, and is judged
+       on a fresh extraction of the written file in sessions of its own.
+     - The run record names each round's input and output database, and
+       the routing check passes on the final layout.
+   * - R22
+     - A repair with one corner loaded loses the setup guard at SS.
+       ``flow/hold_fix.tcl`` keeps setup at SS while it buffers for FF. With
+       FF alone, setup is judged at FF (+187.9 ps after the 1.0 ECO, against
+       +28.8 at SS), and each BUFx2 costs about 25 ps at SS, where sign-off
+       setup is +16.4 ps and stage 3 keeps 58.4 ps above its floor.
+     - Medium
+     - The repair runs with both corners loaded, each with its own
+       parasitics. Sessions with one corner only judge.
+     - Setup at SS in sign-off and the stage-slack script on the final
+       layout.
+   * - R23
+     - One clean run cannot pass ``rebuilt``. The new clock rule moves the
+       route from the tree on and the ECO adds buffers, so the netlist, SDC
+       and Liberty views differ from the nine files of 1.0, and the hand-off
+       SDCs fold in each corner's clock arrival. A single ``--release`` run
+       would fail ``rebuilt``, as r12 did on 64 net names.
+     - Medium
+     - Two whole runs in separate sessions. A clean run with ``--record``
+       whose views and figures are committed, then ``make release`` from a
+       fresh clone, which must give the same files.
+     - The release record of 1.1, with ``rebuilt`` and ``record`` among the
+       passed items.
 
 The layout runs named above for R5 and R7 to R10 were made on the eight-lane
 layouts of runs r03 to r06. Those for R12 to R14 were made on the four-lane

@@ -535,3 +535,49 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
     [worst_slack -corner $corner -min]]
 }
+
+# The clock rule
+#
+# The builder gives the tree's nets a non-default rule of double spacing on
+# every layer. No route keeps it on M1 and M2, at the clock pins' short
+# access shapes beside the rails: the first route of run r11 left 1,010 such
+# shapes standing as markers, and release 1.0's hold ECO lowered the rule on
+# M1 and M2 for its own route only, so that its wires could come to plain
+# spacing beside a clock wire that the first route had held to double. The
+# rule is set here, once, to what every route keeps: the layer's own
+# spacing on M1 and M2, and double from M3 up, where the tree runs. The
+# first route and the ECO's route judge this one rule, and the project's
+# clock spacing check measures it on the final layout.
+set tech [ord::get_db_tech]
+set rules [$block getNonDefaultRules]
+if {[llength $rules] == 0} {
+  utl::error FLW 978 "the tree has no non-default clock rule"
+}
+set lowered 0
+foreach rule $rules {
+  set kept {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+      continue
+    }
+    if {[$layer getName] in {M1 M2}} {
+      if {[$layer_rule getSpacing] > [$layer getSpacing]} {
+        $layer_rule setSpacing [$layer getSpacing]
+        incr lowered
+      }
+    }
+    lappend kept [format "%s %.3f" [$layer getName] [expr {[$layer_rule getSpacing] / double($dbu)}]]
+  }
+  utl::info FLW 979 "clock rule [$rule getName]: spacing [join $kept {, }] um"
+}
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr ruled
+  }
+}
+utl::info FLW 980 "clock rule: $lowered M1 and M2 spacings set to the layer's own; $ruled nets carry a rule"

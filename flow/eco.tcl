@@ -136,29 +136,7 @@ utl::info FLW 985 "$changed cells new, resized or moved; [dict size $touched] ne
 
 global_route -end_incremental
 
-# The tree's non-default rules double the spacing of the clock nets. Read
-# back from a routed database, the router judges that spacing on the clock
-# nets' short M1 and M2 pin-access shapes against the rails and the cells
-# beside them, which the first route did not: over the routed layout of run
-# r10 with nothing changed, it reported 1,010 Metal Spacing markers on M1 and
-# M2, every one on a net with such a rule, and they stayed from iteration to
-# iteration. So the rules keep double spacing from M3 up, and M1 and M2 take
-# the layer's own spacing for this route. Clock wires keep their shapes;
-# only a wire that this route draws may come to the plain spacing of a clock
-# wire on M1 or M2.
-set relaxed 0
-foreach rule [$block getNonDefaultRules] {
-  foreach name {M1 M2} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
-      $layer_rule setSpacing [$layer getSpacing]
-      incr relaxed
-    }
-  }
-}
-utl::info FLW 987 "$relaxed M1 and M2 spacings of [llength [$block getNonDefaultRules]] clock rules set to the layer's own"
-
+# The clock rule stays as the tree step set it, so this route keeps it too
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
