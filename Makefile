@@ -208,6 +208,7 @@ SIGNOFF_SCRIPTS := \
 	"python3 signoff/scripts/latency_param.py" \
 	"python3 signoff/scripts/floorplan_check.py $(RESULTS)/3_place.odb" \
 	"python3 signoff/scripts/scan_shift.py $(FINAL_V)" \
+	"python3 signoff/scripts/clock_spacing.py $(FINAL_ODB) $(RESULTS)/4_cts.odb" \
 	"tests/unit/run.sh" \
 	"tests/fourstate/run.sh" \
 	"python3 tests/fourstate/netlist.py $(FINAL_V)"

@@ -18,6 +18,7 @@ read_db $::env(ECO_IN)
 # HB4xp67, which the platform bars.
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
+source $::env(LDPC_FLOW_DIR)/port_reference.tcl
 read_sdc $::env(LDPC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]

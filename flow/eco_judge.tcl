@@ -29,7 +29,7 @@ set corner $::env(CORNERS)
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set under [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max [sta::time_ui_sta 6.0]]]
+                      -slack_max 6.0]]
 utl::info FLW 989 [format "judged %s at %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps, %d endpoints under 6 ps" \
   [file tail $::env(ECO_IN)] $corner $setup [total_negative_slack -max] $hold [total_negative_slack -min] $under]
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1

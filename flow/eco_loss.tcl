@@ -25,7 +25,7 @@ proc hold_table {tag} {
   puts $channel "corner\tendpoint\tslack\tarrival\trequired"
   foreach corner $::env(CORNERS) {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
-                        -endpoint_path_count 1 -slack_max [sta::time_ui_sta 30.0]] {
+                        -endpoint_path_count 1 -slack_max 15.0] {
       puts $channel [format "%s\t%s\t%.2f\t%.2f\t%.2f" $corner [get_full_name [$path_end pin]] \
         [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$path_end data_arrival_time]] \
         [sta::time_sta_ui [$path_end data_required_time]]]

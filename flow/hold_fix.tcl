@@ -23,7 +23,7 @@ proc hold_fix {margin {step 10.0} {max_per_pin 6}} {
   set pins {}
   foreach corner {fast slow} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                        -endpoint_path_count 1 -slack_max [sta::time_ui_sta $margin]] {
+                        -endpoint_path_count 1 -slack_max $margin] {
       set pin [$path_end pin]
       set name [get_full_name $pin]
       set slack [sta::time_sta_ui [$path_end slack]]

@@ -1,4 +1,4 @@
-"""Runs one of the Tcl checks in this folder in a fresh openroad session."""
+"""Runs one of the checks in this folder in a fresh openroad session."""
 
 import os
 import subprocess
@@ -24,9 +24,19 @@ def run(name, arguments, threads=1):
         path = script.name
     try:
         command = ["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", path]
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        return read_verdict(name, command)
     finally:
         os.unlink(path)
+
+
+def run_python(name, script, arguments, threads=1):
+    """Run SCRIPT in openroad's Python with ARGUMENTS as its command line; exit 0 only if it printed its PASS line."""
+    command = ["openroad", "-python", "-no_init", "-no_splash", "-threads", str(threads), script, *arguments]
+    return read_verdict(name, command)
+
+
+def read_verdict(name, command):
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     sys.stdout.write(result.stdout)
     lines = [line.strip() for line in result.stdout.splitlines() if line.strip()]
     verdict = f"{name}: PASS"
