@@ -1,0 +1,121 @@
+r15: where the hold ECO's margin went
+=====================================
+
+r15 is no flow run. It reads the databases of the release run r14 (the
+layout of releases 1.0 and 1.0.1) to find why the hold ECO, which repairs
+to 6 ps, left +4.5 ps at FF in sign-off, and why its own last line read
++1.9 ps. The sessions are ``flow/eco_loss.tcl`` at commit ``68753f2``
+(``ECO_LOSS_STEP=repair`` repeats the ECO's repair on its input,
+``ECO_LOSS_STEP=routed`` times a routed database), run through ORFS's
+``run`` target on 2 threads, with the flow's extraction of each database
+and the flow SDC. The ECO's input is ``6_1_fill_clock.odb`` with
+``6_final_flow.spef``, and its output ``6_1_fill.odb`` with the final
+report's ``6_final.spef``.
+
+Port budgets with both corners loaded
+-------------------------------------
+
+The ECO loads SS and FF in one session. Its input reads very differently
+there than with FF alone::
+
+    ECO input, SS and FF loaded:  fast: setup WNS 187.6, hold WNS -19.3 ps   (118 endpoints under 0 ps)
+    ECO input, FF alone:          fast: setup WNS 157.3, hold WNS -5.7 ps    (28 endpoints under 0 ps)
+
+The 28 internal endpoints read the same in both sessions, to the
+hundredth of a ps. The other 90 are port paths, 87 of them into
+``u_sr_ingress``. The SDC counts every port budget from the clock pin of
+the register nearest the mean arrival at every corner loaded
+(``at_mean_arrival``). With both corners it picks
+``gen_lane[2].u_lane/gen_weight_copy[0].u_copy_result_weight/q[0]``, whose
+FF arrival is 26.5 ps under the FF mean. With FF alone, as sign-off times
+it, it picks ``gen_lane[0].u_lane/capture_entries[53]`` at the mean. So
+``sr_data[3]`` to ``u_sr_ingress/data_pin[3]`` reads -19.0 ps at FF in the
+ECO's session and +7.5 ps in sign-off's. The ECO therefore buffered port
+paths that needed nothing at FF, and its closing line was such a path::
+
+    [INFO FLW-0982] after the ECO, fast: setup WNS 187.9 TNS 0.0, hold WNS 1.9 TNS 0.0 ps
+    (sr_data[43] to u_sr_ingress/data_pin[43]; the ECO's output read with FF alone: hold WNS +4.5 ps)
+
+The flow's extraction with FF alone gives +4.5 ps on the ECO's output,
+as sign-off does (0.004475 ns), so the 4.1 ps that the route seemed to
+take back at FF is mostly this reading and not the route.
+
+Internal endpoints through the route
+------------------------------------
+
+The repair repeated on the ECO's input gives the ECO's result (246
+endpoints, hold WNS +6.1 ps at FF in its view). Against the routed output
+with FF alone, for the 231 endpoints that the repair left under 10 ps:
+
+===================================  ================
+Hold after the route less repaired   ps
+===================================  ================
+median                               0.00
+10th percentile                      -0.14
+worst                                -3.75
+endpoints that lost more than 1 ps   7
+===================================  ================
+
+Every loss is in the data arrival; the required times did not move. The
+worst is the path that sets sign-off's FF figure::
+
+    repaired  window_high[8]/QN 4.21 fF 36.81 ps, hold7024 0.71 fF 15.13, hold7391 0.83 fF 10.21  -> slack 8.22 ps
+    routed    window_high[8]/QN 3.33 fF 34.65 ps, hold7024 0.59 fF 14.08, hold7391 0.60 fF  9.83  -> slack 4.47 ps
+
+``hold7391`` is the ECO's buffer. The repair read its two nets with
+placement estimates, which came out 0.12 and 0.23 fF above the routed
+wires. The flop's output net, whose wire the ECO did not take off, read
+0.88 fF less after the ECO's route; the route's repair iterations may rip
+up nets beside the new cells, but that was not traced. Legalization moved
+the 313 new or resized cells little (median 0.27 um, 90th percentile
+1.19 um, at most 17.6 um).
+
+What changes for release 1.1
+----------------------------
+
+- The ECO session sources ``flow/port_reference.tcl`` before the SDC, so
+  that ``-max`` budgets count from the register that sign-off picks at SS
+  and ``-min`` budgets from the one it picks at FF. On the ECO's input
+  this gives +7.53 ps at FF for ``u_sr_ingress/data_pin[3]``, as FF alone
+  does, and +41.87 ps at SS.
+- Round 1 aims at 10 ps, which is the 6 ps margin plus the worst loss
+  above (3.75 ps), and the written database is judged with each corner
+  alone before a second round is considered.
+- ``hold_fix`` passed its slack bound to ``find_timing_paths`` converted to
+  seconds, which that command converts again, so it found only endpoints
+  under 0 ps. It now passes the bound in ps. In 1.0 the fallback never ran,
+  since repair_timing left no endpoint under 0 ps.
+
+Clock spacing check
+-------------------
+
+``signoff/scripts/clock_spacing.py FINAL TREE`` reads the tree's rule from
+``4_cts.odb`` and measures, on every layer where that rule is wider than
+the layer's own spacing, the distance from each wire shape of the 225
+rule nets to the wires of every other net. On r14's final layout it
+fails, as it must for release 1.0's layout (23 s, under 1 GB)::
+
+    95 rules CTS_NDR_0 to CTS_NDR_94: 225 nets in the final database, 225 in the tree
+      layer   rule um    shapes  rule shapes  violations  net pairs  shorts  closest um
+      M1        0.036    179333         1186           0          0       0       0.039
+      M2        0.036    844926         3882         331        104       0       0.018
+      M3        0.036    678830         4240           0          0       0       0.037
+      M4        0.048    105833         4515           0          0       0       0.050
+    clock_spacing: FAIL, the final rules differ from the tree's on M1 M2, 331 shape pairs (104 net pairs) closer than the tree's rule, 0 of them touching
+
+On r14's ``5_route.odb`` it finds 324 pairs (102 net pairs) on M2, all at
+0.018 um, most of them at the clock pins' access shapes; the ECO added two
+net pairs. With the rule of release 1.1 (double from M3 up, emulated on
+copies of r14's databases) it passes, with M3 at 0.037 um against 0.036,
+M4 and M5 at 0.050 against 0.048 and M6 at 0.082 against 0.064. A signal
+wire planted on M5 0.029 um from ``clk`` makes it fail and name the pair.
+The leaf clock nets carry no rule from the tree builder, so the check
+treats them as other nets, and it does not measure pin shapes or the
+supply grid.
+
+Not done
+--------
+
+These changes have not yet been through a whole run. The loss figures
+come from one layout, and the seven endpoints are too few to bound the
+loss of another route.

@@ -36,6 +36,18 @@ Release 1.0.1 writes the hand-off SDCs in a fixed order
 (`flow/views/sdc_order.tcl`) and changes nothing else. Neither release
 carries a tag in the repository.
 
+The commits after `e5f5eca` carry the flow for release 1.1, which no
+whole run has used yet, so release 1.0.1 is built from `026eb8a`. The
+tree step sets the clock rule once (the layer's own spacing on M1 and M2,
+double from M3 up) and the ECO no longer lowers it. The hold ECO runs in
+up to two rounds, each judged on a fresh extraction with one corner
+loaded, aims at 10 ps, and reads the port budgets that sign-off uses at
+each corner. `signoff/scripts/clock_spacing.py` joins the project scripts
+of `make signoff`. Run record "r15: where the hold ECO's margin went"
+gives the causes found on r14's layout: with both corners loaded the
+ECO read FF hold of the soft-read inputs 26.5 ps under sign-off's, and
+its route took back at most 3.75 ps on internal endpoints.
+
 The four-lane RTL is frozen (commit `5a67387`, see the specification's RTL
 freeze section), and so is the outline. r13 and r14 built the layout of
 runs r10 to r12 again, with the same router markers, ECO buffers, slacks,
