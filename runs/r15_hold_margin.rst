@@ -30,8 +30,9 @@ the register nearest the mean arrival at every corner loaded
 FF arrival is 26.5 ps under the FF mean. With FF alone, as sign-off times
 it, it picks ``gen_lane[0].u_lane/capture_entries[53]`` at the mean. So
 ``sr_data[3]`` to ``u_sr_ingress/data_pin[3]`` reads -19.0 ps at FF in the
-ECO's session and +7.5 ps in sign-off's. The ECO therefore buffered port
-paths that needed nothing at FF, and its closing line was such a path::
+ECO's session and +7.5 ps in sign-off's. The ECO therefore repaired port
+paths for up to 26.5 ps more hold at FF than sign-off asks of them, and
+its closing line was such a path::
 
     [INFO FLW-0982] after the ECO, fast: setup WNS 187.9 TNS 0.0, hold WNS 1.9 TNS 0.0 ps
     (sr_data[43] to u_sr_ingress/data_pin[43]; the ECO's output read with FF alone: hold WNS +4.5 ps)
