@@ -66,10 +66,12 @@ restart-%:
 # to the layout, and the final report, netlist and GDS are made again from
 # it.
 ECO_HOLD_MARGIN ?= 6
-# Round 1 aims above the margin by what release 1.0's ECO route took back
-# at FF (6.0 ps repaired, 1.9 ps on the flow's extraction after the route)
+# Round 1 aims above the margin by the worst that release 1.0's ECO route
+# took back on an internal endpoint at FF (3.75 ps, run r15)
 ECO_HOLD_AIM    ?= 10
-ECO_SETUP_MARGIN ?= 12
+# Setup at SS must keep 10 ps in sign-off, which read the worst setup path
+# of r14's layout (dec_ready) 8.0 ps under the flow's extraction
+ECO_SETUP_MARGIN ?= 18
 FLOW_FILL  := $(RESULTS)/6_1_fill_flow.odb
 FLOW_SPEF  := $(RESULTS)/6_final_flow.spef
 CLOCK_FILL := $(RESULTS)/6_1_fill_clock.odb

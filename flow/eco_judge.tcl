@@ -7,9 +7,9 @@
 # CORNERS loaded and appends its worst slacks to ECO_JUDGE_OUT.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(ECO_IN)
 
 if {$::env(ECO_JUDGE_STEP) eq "extract"} {
+  read_db $::env(ECO_IN)
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_JUDGE_SPEF)
   exit
@@ -19,6 +19,7 @@ if {[llength $::env(CORNERS)] != 1} {
   utl::error FLW 988 "a judgement loads one corner, not $::env(CORNERS)"
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(LDPC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -80,12 +80,30 @@ What changes for release 1.1
   this gives +7.53 ps at FF for ``u_sr_ingress/data_pin[3]``, as FF alone
   does, and +41.87 ps at SS.
 - Round 1 aims at 10 ps, which is the 6 ps margin plus the worst loss
-  above (3.75 ps), and the written database is judged with each corner
-  alone before a second round is considered.
+  above (3.75 ps), with an 18 ps setup guard, and the written database is
+  judged with each corner alone before a second round is considered.
 - ``hold_fix`` passed its slack bound to ``find_timing_paths`` converted to
   seconds, which that command converts again, so it found only endpoints
   under 0 ps. It now passes the bound in ps. In 1.0 the fallback never ran,
   since repair_timing left no endpoint under 0 ps.
+
+The round judgement on 1.0's layout
+-----------------------------------
+
+``flow/eco_judge.tcl`` (a fresh extraction of the written database, then
+one session for each corner alone with the flow SDC), run by make on r14's
+``6_1_fill.odb`` in place of a round-1 database, reads::
+
+    judged 6_1_fill_eco1.odb at slow: setup WNS 24.4 TNS 0.0, hold WNS 16.6 TNS 0.0 ps, 0 endpoints under 6 ps
+    judged 6_1_fill_eco1.odb at typical: setup WNS 100.3 TNS 0.0, hold WNS 11.3 TNS 0.0 ps, 0 endpoints under 6 ps
+    judged 6_1_fill_eco1.odb at fast: setup WNS 157.5 TNS 0.0, hold WNS 4.5 TNS 0.0 ps, 7 endpoints under 6 ps
+
+Hold equals sign-off's at every corner (16.616, 11.349 and 4.475 ps). With
+4.47 ps at FF, make would start round 2 aiming at 11.5 ps. Setup at SS
+reads 24.4 ps on the path for which sign-off reads 16.4 ps (``dec_ready``
+to ``u_dec_egress/skid0_data[26]``), so the ECO's setup guard is 18 ps: the
+10 ps that sign-off must keep plus that 8.0 ps. The cause of the setup
+difference was not traced.
 
 Clock spacing check
 -------------------
