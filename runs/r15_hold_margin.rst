@@ -132,6 +132,31 @@ The leaf clock nets carry no rule from the tree builder, so the check
 treats them as other nets, and it does not measure pin shapes or the
 supply grid.
 
+The tree rule of release 1.1 through the first route
+----------------------------------------------------
+
+In a scratch clone at commit ``9d51533``, the flow ran from synthesis to
+the detailed route with the rule set at the tree step (12 threads). The
+tree step reported::
+
+    [INFO FLW-0980] clock rule: 190 M1 and M2 spacings set to the layer's own; 225 nets carry a rule
+
+Global route gave 1.0's congestion table exactly (overflow 0, 603,390 um).
+The detailed route went 14,304, 1,341, 595, 2, 2 and 0 markers in six
+iterations (1.0: 14,320, 1,371, 582, 10, 0 in five), and the clock
+spacing check on its ``5_route.odb`` against its ``4_cts.odb`` passed::
+
+      M1            -    178725                 not held
+      M2            -    842624                 not held
+      M3        0.036    676492         4224           0          0       0       0.037
+      M4        0.048    104802         4433           0          0       0       0.050
+      M5        0.048     15547         2195           0          0       0       0.050
+      M6        0.064      2898           41           0          0       0       0.082
+    clock_spacing: PASS
+
+The run stopped there. No ECO round, sign-off or timing of this route was
+run.
+
 Not done
 --------
 
