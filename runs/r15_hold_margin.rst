@@ -135,7 +135,7 @@ supply grid.
 The tree rule of release 1.1 through the first route
 ----------------------------------------------------
 
-In a scratch clone at commit ``9d51533``, the flow ran from synthesis to
+In a scratch clone holding the flow files of commit ``9d51533``, the flow ran from synthesis to
 the detailed route with the rule set at the tree step (12 threads). The
 tree step reported::
 
