@@ -109,9 +109,23 @@ judged_hold = $$(awk 'NR == 1 || $$3 < worst { worst = $$3 } END { print worst }
 ECO1 := $(RESULTS)/6_1_fill_eco1.odb
 ECO2 := $(RESULTS)/6_1_fill_eco2.odb
 
-$(ECO1): $(CLOCK_FILL)
+# The clock trim's output judged at SS and FF alone on the flow's
+# extraction, which round 1 reads: round 1's session must read the same
+# slacks before it repairs (ECO_AGREE in flow/eco.tcl)
+CLOCK_JUDGE := $(CLOCK_FILL:.odb=.judge)
+$(CLOCK_JUDGE): $(CLOCK_FILL)
+	rm -f $@ $@.tmp
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_judge.tcl RUN_LOG_NAME_STEM=$(notdir $(CLOCK_FILL:.odb=))_judge_$$corner \
+	    CORNERS=$$corner ECO_JUDGE_STEP=corner ECO_IN=$(CLOCK_FILL) ECO_JUDGE_SPEF=$(FLOW_SPEF) \
+	    ECO_JUDGE_OUT=$@.tmp || exit 1; \
+	done
+	test "$$(wc -l < $@.tmp)" -eq 2
+	mv $@.tmp $@
+
+$(ECO1): $(CLOCK_FILL) $(CLOCK_JUDGE)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
-	  ECO_IN=$(CLOCK_FILL) ECO_OUT=$(ECO1) ECO_SPEF=$(FLOW_SPEF) \
+	  ECO_IN=$(CLOCK_FILL) ECO_OUT=$(ECO1) ECO_SPEF=$(FLOW_SPEF) ECO_AGREE=$(CLOCK_JUDGE) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_AIM) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 $(ECO1:.odb=.judge): $(ECO1)
@@ -127,7 +141,7 @@ $(ECO2): $(ECO1:.odb=.judge)
 	    'BEGIN { printf "%.1f", margin + (aim - hold) }'); \
 	  echo "eco: round 1 judged $$hold ps, under $(ECO_HOLD_MARGIN) ps; round 2 aims at $$aim ps"; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 \
-	    ECO_IN=$(ECO1) ECO_OUT=$(ECO2) ECO_SPEF=$(ECO1:.odb=.spef) \
+	    ECO_IN=$(ECO1) ECO_OUT=$(ECO2) ECO_SPEF=$(ECO1:.odb=.spef) ECO_AGREE=$< \
 	    ECO_HOLD_MARGIN=$$aim ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) || exit 1; \
 	  $(MAKE) --no-print-directory eco-judge2; \
 	fi

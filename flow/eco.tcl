@@ -72,6 +72,38 @@ utl::info FLW 983 "parasitics from $source"
 port_reference::apply
 slack_line "before the ECO"
 
+# The session must read its input as the one-corner judgement of the same
+# database and parasitics does (ECO_AGREE, lines "corner setup hold
+# under"): setup and hold at SS and hold at FF, within 0.05 ps. Setup at FF
+# is left out, since port_reference.tcl moves -max budgets for SS. The
+# first form of port_reference.tcl read SS setup -15.5 ps and SS hold
+# +10.6 ps here where the judgement read +24.19 and -6.60 (run r16).
+if {[info exists ::env(ECO_AGREE)] && $::env(ECO_AGREE) ne ""} {
+  set channel [open $::env(ECO_AGREE) r]
+  set judged {}
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {[scan $line "%s %f %f %d" corner setup hold under] != 4} {
+      utl::error FLW 942 "unreadable judgement line in $::env(ECO_AGREE): $line"
+    }
+    dict set judged $corner [list $setup $hold]
+  }
+  close $channel
+  foreach {corner side index} {slow max 0 slow min 1 fast min 1} {
+    if {![dict exists $judged $corner]} {
+      utl::error FLW 942 "no $corner line in $::env(ECO_AGREE)"
+    }
+    set own [worst_slack -corner $corner -$side]
+    set other [lindex [dict get $judged $corner] $index]
+    if {abs($own - $other) > 0.05} {
+      utl::error FLW 943 [format "%s %s slack %.2f ps in this session, %.2f ps in the judgement %s" \
+        $corner $side $own $other $::env(ECO_AGREE)]
+    }
+  }
+  utl::info FLW 943 "setup and hold at SS and hold at FF agree with $::env(ECO_AGREE) within 0.05 ps"
+} else {
+  utl::warn FLW 943 "no judgement given (ECO_AGREE): the session's slacks are not compared"
+}
+
 # Fill comes out, so that buffers find room
 set fillers 0
 foreach inst [$block getInsts] {
