@@ -20,7 +20,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(LDPC_FLOW_DIR)/port_reference.tcl
 read_sdc $::env(LDPC_SDC_FILE)
-port_reference::choose
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
@@ -69,6 +68,7 @@ proc slack_line {tag} {
 
 set source [read_parasitics]
 utl::info FLW 983 "parasitics from $source"
+port_reference::choose
 port_reference::apply
 slack_line "before the ECO"
 

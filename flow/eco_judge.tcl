@@ -20,11 +20,16 @@ if {[llength $::env(CORNERS)] != 1} {
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
+# Parasitics before the SDC, as sign-off reads them: the SDC picks its port
+# budgets' register on the arrivals that it finds. With the SDC first, the
+# pick at FF on r16's layout stood 18.4 ps after the extracted mean, and
+# this judgement read +8.3 ps at FF where sign-off read -7.3 ps
+# (sr_data[7] to u_sr_ingress/data_pin[7]).
+read_spef $::env(ECO_JUDGE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LDPC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_JUDGE_SPEF)
 
 set corner $::env(CORNERS)
 set setup [worst_slack -max]

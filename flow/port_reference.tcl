@@ -27,11 +27,13 @@
 #
 # Use, in a session with the slow and fast corners loaded:
 #   source port_reference.tcl; read_sdc ...   (delays recorded as given)
-#   port_reference::choose                    (A and B, where the SDC was read)
 #   read_spef ...
-#   port_reference::apply                     (R on the parasitics, delays set again)
-# A and B are picked where the SDC is read, before the parasitics, as in a
-# session that reads the SDC and then the parasitics at one corner.
+#   port_reference::choose                    (A and B on the parasitics)
+#   port_reference::apply                     (R, and the delays set again)
+# Sign-off reads its parasitics before the SDC, so A and B are picked on
+# extracted arrivals. Picked before the parasitics, as in r16's round 1,
+# B stood 18.4 ps after the extracted FF mean, and sign-off read FF hold on
+# the soft-read inputs 15.5 ps under the flow (-7.3 against +8.3 ps).
 
 namespace eval port_reference {
   # {command args} of each referenced delay, in the SDC's order
