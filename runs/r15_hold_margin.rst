@@ -163,3 +163,22 @@ Not done
 These changes have not yet been through a whole run. The loss figures
 come from one layout, and the seven endpoints are too few to bound the
 loss of another route.
+
+Later findings
+--------------
+
+Run r16 (run record "r16: the 1.1 flow's first whole run") found two
+faults in what this record concluded about port budgets:
+
+- ``flow/port_reference.tcl`` as first written set ``-max`` and ``-min``
+  on two different reference registers. OpenSTA keeps one reference pin
+  for a port's input delay, so both sides counted from the FF register.
+  The +7.53 ps at FF above is right; SS was never checked here, and it was
+  wrong by tens of ps.
+- ``flow/eco_judge.tcl`` read the SDC before the parasitics, and sign-off
+  reads the parasitics first, so the two picked different reference
+  registers. On r14's layout the hold figures above came out equal to
+  sign-off's all the same. On r16's first ECO output the order alone
+  moved the judged SS setup from +24.52 to +18.63 ps, so it is the likely
+  cause of the 8.0 ps setup difference on ``dec_ready`` above; the
+  judgement was not run again on r14's layout.
