@@ -69,9 +69,13 @@ ECO_HOLD_MARGIN ?= 6
 # Round 1 aims above the margin by the worst that release 1.0's ECO route
 # took back on an internal endpoint at FF (3.75 ps, run r15)
 ECO_HOLD_AIM    ?= 10
-# Setup at SS must keep 10 ps in sign-off, which read the worst setup path
-# of r14's layout (dec_ready) 8.0 ps under the flow's extraction
-ECO_SETUP_MARGIN ?= 18
+# Setup at SS must keep 10 ps in sign-off. The round's session reads setup
+# at SS as sign-off does (ECO_AGREE), so the guard adds only what the route
+# may take back, taken as the worst hold loss of release 1.0's ECO route
+# (3.75 ps, run r15), rounded up. The 18 ps of r16's first rounds allowed
+# for an 8.0 ps reading difference on dec_ready, which came from reading
+# the SDC before the parasitics (run r16).
+ECO_SETUP_MARGIN ?= 14
 FLOW_FILL  := $(RESULTS)/6_1_fill_flow.odb
 FLOW_SPEF  := $(RESULTS)/6_final_flow.spef
 CLOCK_FILL := $(RESULTS)/6_1_fill_clock.odb
