@@ -9,7 +9,8 @@ RTL was written. The move from eight lanes to four changed the architecture,
 so the revised plan was reviewed in the same way before the RTL changed, and
 R11 to R14 are its findings. R15 to R19 come from the same kind of review
 of the closure and hand-off plan, and R20 to R23 from the review of the
-plan for release 1.1. The covering test or run is the one that would
+plan for release 1.1. R24 was found in the first whole run of that plan
+(run r16). The covering test or run is the one that would
 show the fault if it came back. Bench runs are named by their plusargs
 (``test=...``).
 
@@ -307,6 +308,28 @@ show the fault if it came back. Bench runs are named by their plusargs
        fresh clone, which must give the same files.
      - The release record of 1.1, with ``rebuilt`` and ``record`` among the
        passed items.
+   * - R24
+     - A repair with SS and FF loaded reads the port budgets unlike
+       sign-off. OpenSTA keeps one reference pin for a port's input delay,
+       so budgets set on two registers both counted from the second; it
+       counts ``-max`` from that pin's late arrival and ``-min`` from its
+       early one; and a session that reads the SDC before its parasitics
+       picks the registers on unextracted arrivals, where sign-off reads
+       the parasitics first. Round A of run r16 read SS setup 40 ps low and
+       SS hold 17 ps high, and round B, judged the same way, read FF hold
+       +8.3 ps where sign-off read -7.3 ps.
+     - High
+     - The ECO and its judgement read the parasitics before the SDC.
+       ``flow/port_reference.tcl`` counts each clock's budgets from one
+       pin of its tree, whose early arrivals at SS and FF stand as far
+       apart as those of sign-off's two registers, and moves ``-max``
+       budgets on late arrivals to SS's register and ``-min`` budgets on
+       early arrivals to FF's. A round stops unless its session reads setup
+       and hold at SS and hold at FF within 0.05 ps of the one-corner
+       judgement of its input.
+     - The stop in every round (``ECO_AGREE``, seen failing on a planted
+       judgement), and sign-off hold at SS, TT and FF in the release
+       record.
 
 The layout runs named above for R5 and R7 to R10 were made on the eight-lane
 layouts of runs r03 to r06. Those for R12 to R14 were made on the four-lane

@@ -1,0 +1,205 @@
+r16: the 1.1 flow's first whole run
+===================================
+
+.. figure:: img/r16_route.png
+
+   The final layout of round B, after its hold ECO (clock nets and
+   macros; signal wires and fill hidden).
+
+Run r16 is the first whole run of the flow for release 1.1: ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone of commit ``b73453d`` at a new
+path, with build/ linked to an empty folder, on 12 threads. It is not
+release 1.1's first run, because its hold ECO ran three times, on three
+commits:
+
+- round A at ``b73453d``, stopped during its route, when its first line
+  showed that it read SS setup 40 ps under the one-corner judgement of its
+  own input;
+- round B at ``640ff44``, which routed, was judged, and failed sign-off
+  on FF hold of the soft-read inputs (-7.3 ps);
+- round C at ``70095ee``.
+
+Before rounds B and C the clone was moved forward to the commit named,
+whose changes touch only the ECO, its judgement and the Makefile's ECO
+stages (``flow/eco.tcl``, ``flow/port_reference.tcl``,
+``flow/eco_judge.tcl``). No file read before the ECO changed, so make
+kept every stage through the clock trim. The round's own database and
+judgement files were moved out of the results folder before round C.
+
+Through the clock trim
+----------------------
+
+=====================================  ========  =======  ====================================================
+Step                                   Ended     Took     Figures
+=====================================  ========  =======  ====================================================
+start                                  04:48:20
+synthesis, floorplan                   04:49:53  2 min    52,909 cells
+placement                              04:56:00  6 min
+clock tree and its repair              05:09:03  13 min   clock rule on 225 nets, 190 M1 and M2 spacings at the layer's own
+global route                           05:12:20  3 min    overflow 0
+detailed route                         06:06:11  54 min   markers 14,304, 1,341, 595, 2, 2, 0; 31.7 GB at most
+fill, final report                     06:14:06  8 min
+clock trim                             06:16:36  2 min    0 swaps; ``axi_clk`` 13.3 ps after its ``clk`` registers at SS, -16.0 ps at FF
+=====================================  ========  =======  ====================================================
+
+The global route and the detailed route repeat the trial of the rule in
+run record "r15: where the hold ECO's margin went", marker for marker. The
+tree step's own figures (the SRAMs 87.7 to 107.0 ps ahead at SS and 49.8
+to 63.9 ps at FF after its repair) are those of the tree's session, with
+the SDC's compromise reference register.
+
+How the ECO reads port budgets
+------------------------------
+
+Every session below times the clock trim's output with the flow's
+extraction (``6_final_flow.spef``); the figures are worst slacks in ps.
+A one-corner session is what ``flow/eco_judge.tcl`` runs.
+
+==============================================================  ========  =======  ========  =======
+Session                                                         SS setup  SS hold  FF setup  FF hold
+==============================================================  ========  =======  ========  =======
+one corner each, SDC before parasitics (judgement as it was)    +24.19    -6.60    +157.01   -5.59
+both corners, the SDC's compromise register                     +28.46    -13.48   +187.61   -19.40
+both, ``port_reference.tcl`` of ``b73453d`` (round A)           -15.5     +10.6    +157.0    -5.6
+both, one register for both corners, midway arrivals            +17.79    +2.60    +159.74   -5.59
+both, one tree pin, midway arrivals                             +27.66    -3.14    +161.65   -5.59
+both, one tree pin, late arrival for -max, early for -min       +24.19    -6.61    +158.32   -5.59
+one corner each, parasitics before SDC (as sign-off reads)      +15.80    -4.39    +176.40   -10.05
+both, ``70095ee`` (round C)                                     see below
+==============================================================  ========  =======  ========  =======
+
+Three faults showed in turn:
+
+1. OpenSTA keeps one input delay for each port and clock edge, with one
+   reference pin. ``port_reference.tcl`` of ``b73453d`` set ``-max`` on
+   the register that sign-off picks at SS and ``-min`` on the one that it
+   picks at FF, and the second call moved both sides onto the FF
+   register. SS setup then read 40 ps low and SS hold 17 ps high, so round
+   A repaired setup on ``dec_ready`` that was not failing and would have
+   left SS hold at -6.6 ps. It was stopped 18 minutes in, during its
+   route, and its log was overwritten by round B; its lines above were
+   read before that.
+2. With one reference pin for both corners the budgets can be moved by
+   one number only. No register's SS arrival less its FF arrival came
+   nearer than 7.8 ps to what the two sign-off registers give, so the
+   script now also looks at the pins of the tree's buffers
+   (``clkbuf_6_8__f_clk_regs/A`` came within 0.02 ps). And OpenSTA counts
+   a ``-max`` budget from the reference pin's late arrival and a ``-min``
+   budget from its early one, which differ by the SDC's 5% cell derates
+   (at the SS register 341.0 ps early, with a midway arrival of 364.3 ps), so the moves are counted
+   on late and early arrivals. That form (``640ff44``) reads what the
+   one-corner judgement reads, to 0.01 ps.
+3. Sign-off reads the parasitics before the SDC (the timing script that it
+   writes for each corner), and
+   the judgement and ECO read the SDC first, so the SDC picked its
+   reference registers on unextracted arrivals. The FF register picked
+   that way (``gen_lane[0].u_lane/capture_entries[53]``) stands 18.4 ps
+   after the extracted FF mean, and sign-off's
+   (``u_check_store/gen_row[3].u_check_row/window_low[24]``) near it.
+   Round B, judged the old way, read +8.3 ps at FF where sign-off read
+   -7.3 ps. Commit ``3df4d1f`` reads the parasitics first in both; the
+   judgement of round B's database then gave sign-off's figures exactly
+   (FF hold -7.25 ps, 102.7 ps in all; SS setup +18.63 ps). The same
+   order is the likely cause of the 8.0 ps of setup on ``dec_ready``
+   that r15 left untraced, so the ECO's setup guard went from 18 to
+   14 ps (``70095ee``): sign-off's 10 ps plus the worst loss that r15
+   measured through an ECO route, rounded up.
+
+Each round now stops unless its session reads setup and hold at SS and
+hold at FF within 0.05 ps of the one-corner judgement of its input
+(``ECO_AGREE``, commit ``70cae6b``). With a planted judgement 1 ps off at
+SS setup it stopped as it should::
+
+    [INFO FLW-0982] before the ECO, slow: setup WNS 24.2 TNS 0.0, hold WNS -6.6 TNS -12.1 ps
+    [INFO FLW-0982] before the ECO, fast: setup WNS 158.3 TNS 0.0, hold WNS -5.6 TNS -65.6 ps
+    [ERROR FLW-0943] slow max slack 24.19 ps in this session, 25.19 ps in the judgement planted.judge
+
+Round B
+-------
+
+Round B (``640ff44``, ECO from 06:52 to 07:33, judgement to 07:37) read
+the parasitics after the SDC:
+
+=========================================  =========================================
+Before the ECO (its session)               SS setup +24.2, SS hold -6.6, FF hold -5.6 ps
+Repair                                     no setup repair; 353 endpoints under 10 ps, 230 hold buffers
+Legalization and reroute                   383 cells new, resized or moved; 765 nets
+ECO route markers                          363, 45, 37, 0 (4 iterations), rule not lowered
+After the ECO (its session)                SS setup +24.5, SS hold +12.2, FF hold +8.3 ps
+Judgement, SDC first                       SS +24.52 / +12.19, TT +100.39 / +14.87, FF +157.30 / +8.28 ps
+Round 2                                    not run (8.28 ps at or above 6)
+=========================================  =========================================
+
+The whole sign-off run then ended::
+
+    FAIL  rebuilt      0 of 9 items passed
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.007252 ns (at least 0), sr_data[7] to u_sr_ingress/data_pin[7]$_DFF_P_/D; 27 of 20535 endpoints miss, by 0.1027 ns in all
+            fail hold/shift/FF: -0.007252 ns (at least 0), sr_data[7] to u_sr_ingress/data_pin[7]$_DFF_P_/D; 27 of 20535 endpoints miss, by 0.1027 ns in all
+    SIGNOFF FAIL ldpc_decoder (not signed off): 27 passed; failed: slack, rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+``rebuilt`` fails as expected on a layout other than 1.0's (review row
+R23). Every other item passed: routing (0 router markers, 0 opens of
+59,747 nets, 0 shorts), DRC (0 markers beyond stock), LVS, IR drop 1.31%
+on VDD and 1.22% on VSS, clock slew 37.0 ps at TT, port registers within
+37.4 ps of the mean, power 87.7 mW. Setup was +18.6 ps at SS (``dec_ready``
+to ``u_dec_egress/skid0_data[26]``), and hold +17.1 ps at SS and +4.9 ps
+at TT (``sr_valid`` to ``u_sr_ingress/valid_pin``). Every project script
+passed: stage slack 104.48 and 56.94 ps, fanout, SLVT 13.2% of 57,693
+cells, latency, floorplan, 16 scan chains, unit benches, four-state
+reset on the RTL and the final netlist, and the clock spacing check::
+
+      layer   rule um    shapes  rule shapes  violations  net pairs  shorts  closest um
+      M1            -    179491                 not held
+      M2            -    844762                 not held
+      M3        0.036    677743         4224           0          0       0       0.037
+      M4        0.048    105112         4433           0          0       0       0.050
+      M5        0.048     15598         2195           0          0       0       0.050
+      M6        0.064      2907           41           0          0       0       0.082
+      M7        0.064         3            0           0          0       0      >0.128
+    clock_spacing: PASS
+
+On the final report's extraction the SRAMs stood 90.1 to 111.6 ps ahead
+of their flops at SS and 45.9 to 70.9 ps at FF. The picture above is
+round B's layout.
+
+Round C
+-------
+
+Round C (``70095ee``) is the ECO as it now stands: parasitics before the
+SDC, one tree pin for each clock's port budgets, a 10 ps aim, a 14 ps
+setup guard, the agreement stop, and the judgement at SS, TT and FF
+alone, on the parasitics first. Make judged the clock trim's output at SS
+and FF on the flow's extraction first (08:14 to 08:17, run beside round
+B's sign-off).
+
+=====================================  ============================================  ============================================
+                                       Round 1 (6_1_fill_eco1.odb)                   Round 2 (6_1_fill_eco2.odb)
+=====================================  ============================================  ============================================
+Input, parasitics                      6_1_fill_clock.odb, flow's extraction         6_1_fill_eco1.odb, its judgement's extraction
+Reference pins (FLW 947)               ``clk`` from ``u_dec_egress/skid1_data[2]``,  ``clk`` from ``u_check_store/gen_row[2]...``
+                                       residual 0.000 ps                             ``bank1_group[24]``, residual 0.002 ps
+Agreement with the judgement           within 0.05 ps                                within 0.05 ps
+Before (session)                       SS setup +15.8, SS hold -4.4, FF hold -10.0   SS setup +18.7, SS hold +17.2, FF hold +3.6
+Aim, setup guard                       10 ps, 14 ps                                  12.4 ps (6 + 10 - 3.59), 14 ps
+Setup repair                           none (no endpoint under 14 ps)                none
+Hold repair                            436 endpoints; 492 new cells                  420 endpoints; new cells below
+                                       (487 ``hold*``; RSZ-0032 printed 254)         (RSZ-0032 printed 56)
+Nets routed again                      983                                           787
+ECO route markers                      487, 55, 48, 0 (4 iterations)                 414, 65, 61, 0 (4 iterations)
+After (session)                        SS +15.8 / +14.7, FF hold +3.9                SS +18.6 / +17.2, FF hold +12.0
+Judged SS setup / hold                 +18.65 / +17.18                               +16.55 / +15.18
+Judged TT setup / hold                 +131.80 / +14.87                              +130.31 / +15.07
+Judged FF setup / hold                 +176.47 / +3.59 (2 endpoints under 6)         +177.46 / +12.14 (0 under 6)
+Minutes (ECO, judgement)               42, 4                                         39, 4
+=====================================  ============================================  ============================================
+
+Round 1 lost 6.4 ps of its 10 ps aim at FF through its route, on a
+soft-read input: ``sr_data[41]`` to ``u_sr_ingress/data_pin[41]``, through
+the ECO's buffers ``hold7316``, ``hold5723`` and ``hold5724`` and the port
+buffer ``input608`` (+3.6 ps). Round B had lost 1.7 ps and release 1.0's
+route at most 3.75 ps on internal endpoints (r15), so a 10 ps aim does
+not cover a port path's route. Round 2 aimed at 12.4 ps and lost 0.3 ps.
+After round 2 the session read SS setup 2.0 ps above the judgement
+(18.6 against 16.55 ps), since its reference pins were counted before
+the route.

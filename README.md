@@ -36,17 +36,29 @@ Release 1.0.1 writes the hand-off SDCs in a fixed order
 (`flow/views/sdc_order.tcl`) and changes nothing else. Neither release
 carries a tag in the repository.
 
-The commits after `e5f5eca` carry the flow for release 1.1, which no
-whole run has used yet, so release 1.0.1 is built from `026eb8a`. The
-tree step sets the clock rule once (the layer's own spacing on M1 and M2,
-double from M3 up) and the ECO no longer lowers it. The hold ECO runs in
-up to two rounds, each judged on a fresh extraction with one corner
-loaded, aims at 10 ps, and reads the port budgets that sign-off uses at
-each corner. `signoff/scripts/clock_spacing.py` joins the project scripts
-of `make signoff`. Run record "r15: where the hold ECO's margin went"
-gives the causes found on r14's layout: with both corners loaded the
-ECO read FF hold of the soft-read inputs 26.5 ps under sign-off's, and
-its route took back at most 3.75 ps on internal endpoints.
+The commits after `e5f5eca` carry the flow for release 1.1, so release
+1.0.1 is built from `026eb8a`. The tree step sets the clock rule once
+(the layer's own spacing on M1 and M2, double from M3 up) and the ECO no
+longer lowers it. The hold ECO runs in up to two rounds, each judged on
+a fresh extraction with one corner loaded, aims at 10 ps, and stops
+unless its two-corner session reads SS setup, SS hold and FF hold as
+that judgement does. `signoff/scripts/clock_spacing.py` joins the
+project scripts of `make signoff`. Run record "r15: where the hold ECO's
+margin went" gives the causes found on r14's layout.
+
+Run r16 (run record "r16: the 1.1 flow's first whole run") is the first
+whole run of that flow. It is not release 1.1's first run: its ECO ran
+three times on three commits, since its first two rounds showed faults
+in how the ECO read port budgets (review row R24). With the rule kept,
+the first route ended with 0 markers in six iterations and every ECO
+route with 0 markers in four, and the clock spacing check passed.
+Round B, judged the old way, failed sign-off on FF hold of the soft-read
+inputs (-7.3 ps) and passed every other item but `rebuilt`. Round C, the
+ECO as it stands at `70095ee`, needed its second round and was judged
++15.2 ps at SS, +15.1 at TT and +12.1 at FF, with SS setup +16.6 ps;
+its sign-off run was under way when this was written. Release 1.1's two
+runs, a clean `make signoff SIGNOFF_ARGS=--record` and then `make
+release`, are still to come.
 
 The four-lane RTL is frozen (commit `5a67387`, see the specification's RTL
 freeze section), and so is the outline. r13 and r14 built the layout of
