@@ -183,8 +183,8 @@ Agreement with the judgement           within 0.05 ps                           
 Before (session)                       SS setup +15.8, SS hold -4.4, FF hold -10.0   SS setup +18.7, SS hold +17.2, FF hold +3.6
 Aim, setup guard                       10 ps, 14 ps                                  12.4 ps (6 + 10 - 3.59), 14 ps
 Setup repair                           none (no endpoint under 14 ps)                none
-Hold repair                            436 endpoints; 492 new cells                  420 endpoints; new cells below
-                                       (487 ``hold*``; RSZ-0032 printed 254)         (RSZ-0032 printed 56)
+Hold repair                            436 endpoints; 492 new cells                  420 endpoints; 394 new cells
+                                       (487 ``hold*``; RSZ-0032 printed 254)         (351 ``hold*``; RSZ-0032 printed 56)
 Nets routed again                      983                                           787
 ECO route markers                      487, 55, 48, 0 (4 iterations)                 414, 65, 61, 0 (4 iterations)
 After (session)                        SS +15.8 / +14.7, FF hold +3.9                SS +18.6 / +17.2, FF hold +12.0
@@ -203,3 +203,65 @@ not cover a port path's route. Round 2 aimed at 12.4 ps and lost 0.3 ps.
 After round 2 the session read SS setup 2.0 ps above the judgement
 (18.6 against 16.55 ps), since its reference pins were counted before
 the route.
+
+Round C's database became the final layout, and the whole sign-off run
+(10:12 to 10:40) ended::
+
+    FAIL  rebuilt      0 of 9 items passed
+    PASS  slack        36 of 36 items passed
+    SIGNOFF FAIL ldpc_decoder (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+``rebuilt`` fails only because the committed views are release 1.0.1's
+(review row R23); every other item passed, with these figures:
+
+================================  ==================================================  ===================================================
+Figure                            Round C (r16)                                       r13 (release 1.0)
+================================  ==================================================  ===================================================
+Setup, SS                         +16.55 ps, ``dec_ready`` to ``skid0_data[26]``      +16.44 ps, the same path
+Setup, TT / FF                    +130.3 / +177.5 ps                                  +130.4 / +176.4 ps
+Hold, SS                          +15.18 ps, ``scan_in[7]`` to a check-store bank     +16.62 ps
+Hold, TT                          +15.08 ps, the same path                            +11.35 ps
+Hold, FF                          +12.15 ps, check-store row 0 bank to bank           +4.47 ps
+Hold in ``shift``                 the same as in ``func``                             the same as in ``func``
+Setup in ``shift``, SS            +488.3 ps                                           +487.8 ps
+Router markers                    0; 0 opens of 60,250 nets                           0; 0 opens of 59,677 nets
+DRC beyond stock, LVS             0 (52,971 stock markers), passes                    0 (52,887), passes
+IR drop VDD / VSS                 1.31% (9.17 mV) / 1.23%                             1.31% / 1.22%
+Clock slew at TT, port registers  37.0 ps; 37.4 ps from the mean (limit 47.15)        37.6 ps; 37.0 ps
+Insertion, ``clk`` SS / TT / FF   369.7 / 280.1 / 229.3 ps                            369.8 / - / 229.5 ps (flow extraction)
+Insertion, ``axi_clk``            380.3 / 275.7 / 214.1 ps                            380.5 / - / 214.3 ps (flow extraction)
+Cells placed, cell area           58,196 (886 from the ECO), 8,381 um2                57,623 (313 from the ECO), 8,340 um2
+Wire length                       496,768 um                                          496,751 um
+Power at TT                       87.75 mW                                            87.70 mW
+================================  ==================================================  ===================================================
+
+Project scripts on the final layout: stage slack 104.42 and 58.26 ps,
+fanout (placed and final), SLVT 13.0% of 58,196 cells, latency 5 cycles,
+floorplan, 16 scan chains of 580 and 581 flops in 91 s, the clock spacing
+check (M3 to M6 at 0.037, 0.050, 0.050 and 0.082 um at the closest,
+against the rule's 0.036, 0.048, 0.048 and 0.064; 0 pairs under it), the
+unit benches and the four-state reset on the RTL and the final netlist:
+all passed. The SRAM offsets were read on round B's layout only (the
+ECO touches no clock net); sign-off's ``clocks`` and ``macros`` items
+passed on round C's.
+
+What r16 shows and what it does not
+-----------------------------------
+
+- On the ECO as it stands, every hold figure is at least +12.1 ps at SS,
+  TT and FF in both modes, and SS setup +16.55 ps, in sign-off.
+  Sign-off and the round's judgement agreed to 0.01 ps at every corner.
+- It needed both rounds. Round 1's route took 6.4 ps of the 10 ps aim
+  back on a soft-read input; round 2, aiming 2.4 ps higher, kept 12.1.
+- r16 is not a clean run of one commit: the stages through the clock
+  trim ran at ``b73453d`` and the ECO at ``70095ee``, with round B's
+  files moved out by hand. Release 1.1's first run must be a clean
+  ``make signoff SIGNOFF_ARGS=--record`` of one commit, from an empty
+  build folder, and its views, figures and documents are committed from
+  that run, not from r16. The views of r16 were written (``make
+  signoff`` writes them) but are not committed, and release 1.0.1's
+  views stay under views/.
+- ``make signoff`` from the empty folder would take about 4 h on this
+  flow with both rounds: 1 h 28 min to the clock trim, 1 h 29 min for the
+  two rounds and their judgements, and about 45 min for the final report,
+  GDS, views, sign-off run and scripts.

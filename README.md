@@ -54,11 +54,15 @@ the first route ended with 0 markers in six iterations and every ECO
 route with 0 markers in four, and the clock spacing check passed.
 Round B, judged the old way, failed sign-off on FF hold of the soft-read
 inputs (-7.3 ps) and passed every other item but `rebuilt`. Round C, the
-ECO as it stands at `70095ee`, needed its second round and was judged
-+15.2 ps at SS, +15.1 at TT and +12.1 at FF, with SS setup +16.6 ps;
-its sign-off run was under way when this was written. Release 1.1's two
-runs, a clean `make signoff SIGNOFF_ARGS=--record` and then `make
-release`, are still to come.
+ECO as it stands at `70095ee`, needed its second round. Its sign-off run
+failed only `rebuilt`, as review row R23 expects while views/ holds
+1.0.1's views, and passed the other 28 items with hold +15.2 ps at SS,
++15.1 at TT and +12.1 at FF in `func` and `shift`, setup +16.6 ps at SS,
+0 router and DRC markers, and every project script. Those figures are
+r16's and sign nothing off. Release 1.1's two runs, a clean `make
+signoff SIGNOFF_ARGS=--record` of one commit and then `make release`,
+are still to come, so the targets table below still gives release 1.0's
+figures.
 
 The four-lane RTL is frozen (commit `5a67387`, see the specification's RTL
 freeze section), and so is the outline. r13 and r14 built the layout of
