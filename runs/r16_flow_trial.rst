@@ -245,12 +245,33 @@ all passed. The SRAM offsets were read on round B's layout only (the
 ECO touches no clock net); sign-off's ``clocks`` and ``macros`` items
 passed on round C's.
 
+``make views-check`` on round C's views (10:43 to 10:54, 4 threads)::
+
+    check_abstract: PASS
+    trial_top: PASS
+    trial_sdc: worst max slack 1.6 ps, worst min slack 6.6 ps        (func, SS)
+    trial_sdc: worst max slack 490.1 ps, worst min slack 6.6 ps      (shift, SS)
+    compare_ports: largest difference 4.6 ps (s_axi_awready setup), bound 15 ps
+    trial_sdc: worst max slack 167.1 ps, worst min slack -1.4 ps     (func, FF)
+    trial_sdc: worst max slack 677.7 ps, worst min slack -1.4 ps     (shift, FF)
+    compare_ports: largest difference 3.4 ps (sr_data[45] setup), bound 15 ps
+
+Every check passed as written, but the two-copy trial at FF reads
+-1.4 ps of hold, under the 0 ps that release 1.1 asks of it (1.0: +0.2
+ps). ``trial_sdc.tcl`` passes on constrained endpoints and does not bound
+slack, so this is a miss that the check itself does not show. The trial
+read 1,948 of 121,214 driver pins without parasitics (the copies' port
+wires, a known limit of ``read_spef -path`` in the integration note), and
+the worst path was not reported or traced in this session.
+
 What r16 shows and what it does not
 -----------------------------------
 
 - On the ECO as it stands, every hold figure is at least +12.1 ps at SS,
   TT and FF in both modes, and SS setup +16.55 ps, in sign-off.
   Sign-off and the round's judgement agreed to 0.01 ps at every corner.
+- The two-copy trial of the hand-off SDCs at FF reads -1.4 ps of hold,
+  against at least 0: open, its path not yet traced.
 - It needed both rounds. Round 1's route took 6.4 ps of the 10 ps aim
   back on a soft-read input; round 2, aiming 2.4 ps higher, kept 12.1.
 - r16 is not a clean run of one commit: the stages through the clock
