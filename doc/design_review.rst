@@ -9,8 +9,8 @@ RTL was written. The move from eight lanes to four changed the architecture,
 so the revised plan was reviewed in the same way before the RTL changed, and
 R11 to R14 are its findings. R15 to R19 come from the same kind of review
 of the closure and hand-off plan, and R20 to R23 from the review of the
-plan for release 1.1. R24 was found in the first whole run of that plan
-(run r16). The covering test or run is the one that would
+plan for release 1.1. R24 and R25 were found in the first whole run of
+that plan (run r16). The covering test or run is the one that would
 show the fault if it came back. Bench runs are named by their plusargs
 (``test=...``).
 
@@ -330,6 +330,26 @@ show the fault if it came back. Bench runs are named by their plusargs
      - The stop in every round (``ECO_AGREE``, seen failing on a planted
        judgement), and sign-off hold at SS, TT and FF in the release
        record.
+   * - R25
+     - The two-copy trial of the hand-off SDCs timed every port wire of the
+       copies as if it were not there. ``read_spef -path`` puts a port
+       net's parasitics on the trial top's net but its port node on the
+       copy's pin, where the timer looks for the top port, and the copies
+       shared one clock port. On r16's views the trial read FF hold
+       -1.4 ps on ``scan_out[15]``, whose 9 kOhm, 42 fF wire gives 201 ps
+       at FF in the block's own timing, where sign-off reads +202.0 ps on
+       that path; the 1.0 figures (+1.4 ps SS setup, +0.2 ps FF hold) were
+       read the same way.
+     - Medium
+     - ``flow/views/trial_spef.tcl`` writes each port net of the block
+       again for each copy, on the trial top's net with the top port as
+       its node, and each copy has its own clock ports. The trial stops on
+       a top port outside its wire's parasitics and on a negative worst
+       slack.
+     - ``make views``: the trial's stop on an unannotated port wire and on
+       negative slack (each seen failing, on a trial without the port
+       wires and on a planted input delay), and the trial's figures
+       against sign-off's in the release record.
 
 The layout runs named above for R5 and R7 to R10 were made on the eight-lane
 layouts of runs r03 to r06. Those for R12 to R14 were made on the four-lane

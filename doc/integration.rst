@@ -138,7 +138,8 @@ flow's extraction, since flat timing of a top has read hold inside an ASAP7
 block 4 to 6 ps worse than the block alone. Sign-off of run r11 left
 +16.6 ps at SS, +11.3 ps at TT and +4.5 ps at FF inside the block, on top
 of the SDC's 8 ps of hold uncertainty, so at FF the margin is 1.5 ps under
-the aim. The two-copy trial below read +7.0 ps at SS and +0.2 ps at FF.
+the aim. The two-copy trial below read +7.0 ps at SS and +0.2 ps at FF,
+before review row R25 corrected its port wires.
 A top that times the copies flat should keep the SDC's hold uncertainty
 for them.
 
@@ -190,7 +191,13 @@ to fail once on a bad input:
   guides of their own.
 - ``flow/views/trial_sdc.tcl`` links two copies of the netlist with the
   hand-off SDC of each mode and corner and the block's SPEF for each copy,
-  and fails on any unconstrained endpoint. It fails on the block's own SDC.
+  each copy with its own ports, the clock ports among them. Since
+  ``read_spef -path`` leaves a port wire's port node on the copy's pin,
+  ``flow/views/trial_spef.tcl`` writes each port net again on the trial
+  top's net. The trial fails on any unconstrained endpoint (seen on the
+  block's own SDC), on a top port outside its wire's parasitics (seen with
+  the port wires not read), and on a negative worst setup or hold slack
+  (seen on a planted input delay).
 - ``flow/views/compare_ports.py`` times the Liberty views as black boxes with
   the hand-off SDC and compares setup and hold at every port, and the
   decoded stream's clock-to-output, with flat timing of the routed block at
@@ -200,7 +207,9 @@ to fail once on a bad input:
 - On the views of run r11 the abstract check, the trial top and the SDC
   trials passed, the last with worst setup and hold slack of +1.4 and
   +7.0 ps at SS and +166.0 and +0.2 ps at FF in ``func``. The release runs
-  r13 and r14 gave the same figures for every views check.
+  r13 and r14 gave the same figures for every views check. Those trial
+  figures were read before review row R25, with the port wires timed as
+  absent; the corrected trial gives the block's own sign-off figures.
 
 Known limits
 ------------

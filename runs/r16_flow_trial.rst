@@ -271,7 +271,8 @@ What r16 shows and what it does not
   TT and FF in both modes, and SS setup +16.55 ps, in sign-off.
   Sign-off and the round's judgement agreed to 0.01 ps at every corner.
 - The two-copy trial of the hand-off SDCs at FF reads -1.4 ps of hold,
-  against at least 0: open, its path not yet traced.
+  against at least 0. Traced in the next session (below): a fault of the
+  trial, not of the views.
 - It needed both rounds. Round 1's route took 6.4 ps of the 10 ps aim
   back on a soft-read input; round 2, aiming 2.4 ps higher, kept 12.1.
 - r16 is not a clean run of one commit: the stages through the clock
@@ -286,3 +287,55 @@ What r16 shows and what it does not
   flow with both rounds: 1 h 28 min to the clock trim, 1 h 29 min for the
   two rounds and their judgements, and about 45 min for the final report,
   GDS, views, sign-off run and scripts.
+
+Later findings: the two-copy trial's -1.4 ps
+--------------------------------------------
+
+The next session reported the worst hold path of the trial on r16's
+views (``func``, FF; sta with ``trial_sdc.tcl`` and ``report_checks
+-path_delay min``) and timed the same path in a session that reads the
+layout, SPEF and SDC in sign-off's order:
+
+=============================  =================  =================
+``u_axi_regs/wdata_pin[2]``    trial (as it was)  block alone
+to ``scan_out[15]``, FF
+=============================  =================  =================
+``scan_out_buffer_15/Y``       251.37 ps          253.88 ps
+wire to the port               0.00 ps            200.92 ps
+required                       252.78 ps          252.78 ps
+slack                          -1.41 ps           +202.02 ps
+=============================  =================  =================
+
+In ``func`` ``scan_out[15]`` carries the last flop of chain 15, an
+``axi_clk`` register, against the soft-read budget on ``clk``. Its port
+buffer sits about 320 um from the pin (9.0 kOhm and 42 fF of wire), and
+the block's own timing gives the wire 200.9 ps at FF. In the trial,
+``read_spef -path`` put each port net's parasitics on the trial top's
+net but its port node on the copy's pin (``u0/scan_out[15]``), where the
+timer looks for the top port: the output wire then adds no delay to the
+port, and an input port is a driver outside its net's parasitics. The
+shared clock ports had the same fault. The trial's -1.4 ps, and 1.0's
++1.4 ps SS setup and +0.2 ps FF hold, were read that way.
+
+Commit ``51289ad`` gives each copy its own clock ports and writes each
+port net of the block again for each copy on the trial top's net, with
+the top port as its node (``flow/views/trial_spef.tcl``); the trial now
+stops on a top port outside its wire's parasitics and on negative worst
+slack (review row R25). It was seen failing with the port wires not read
+(``top port u0_axi_clk is outside its wire's parasitics``) and with a
+planted ``-min`` input delay of 150 ps on ``sr_data[7]`` (``negative
+worst slack: min -42.6 ps``). On r16's views it reads::
+
+    trial_sdc: 249 port wires of the block on each copy; 70 top ports without one
+    trial_sdc: worst max slack 16.6 ps, worst min slack 15.2 ps      (func, SS)
+    trial_sdc: worst max slack 488.3 ps, worst min slack 15.2 ps     (shift, SS)
+    trial_sdc: worst max slack 177.5 ps, worst min slack 12.1 ps     (func, FF)
+    trial_sdc: worst max slack 670.9 ps, worst min slack 12.1 ps     (shift, FF)
+
+which are sign-off's figures for r16 (+16.55 / +15.18 ps at SS, +12.15 ps
+FF hold). Both paths traced above (``scan_out[15]`` and ``sr_data[7]``,
++22.18 ps) read the same in the trial and in the block alone. The 70
+top ports are the 35 block inputs without a port net (unused AXI address
+and write-data bits). The trial was run on r16's views only; the views
+of release 1.1 get it from ``make views``.
+

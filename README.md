@@ -59,8 +59,10 @@ failed only `rebuilt`, as review row R23 expects while views/ holds
 1.0.1's views, and passed the other 28 items with hold +15.2 ps at SS,
 +15.1 at TT and +12.1 at FF in `func` and `shift`, setup +16.6 ps at SS,
 0 router and DRC markers, and every project script. Its two-copy trial
-of the hand-off SDCs read -1.4 ps of hold at FF, under the 0 ps that 1.1
-asks (not yet traced). Those figures are r16's and sign nothing off. Release 1.1's two runs, a clean `make
+of the hand-off SDCs read -1.4 ps of hold at FF; traced later, that was
+the trial timing the copies' port wires as absent (review row R25), and
+the corrected trial reads sign-off's figures on r16's views (+15.2 ps
+SS, +12.1 ps FF hold). Those figures are r16's and sign nothing off. Release 1.1's two runs, a clean `make
 signoff SIGNOFF_ARGS=--record` of one commit and then `make release`,
 are still to come, so the targets table below still gives release 1.0's
 figures.
