@@ -196,9 +196,11 @@ test-unit:
 test-fourstate:
 	tests/fourstate/run.sh
 
-# The kept hand-off SDCs are in the fixed order, which does not depend on write_sdc's
+# The kept hand-off SDCs are in the fixed order, which does not depend on write_sdc's,
+# and the two-copy trial's port wires are written on the trial top's nets
 test-views:
 	python3 tests/views/test_sdc_order.py
+	python3 tests/views/test_trial_spef.py
 
 ci-checks:
 	python3 signoff/scripts/floorplan_check.py $(PLACED_GP)

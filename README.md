@@ -157,7 +157,8 @@ The test command is
 
 It runs the model's self-checks, `signoff run --only lock,design,bench,mutants,coverage`,
 the unit benches, the four-state reset run, the order check of the kept
-SDC views (`make test-views`), the flow through global
+SDC views and a check of the two-copy trial's port wires on a small SPEF
+(`make test-views`), the flow through global
 placement with its stop conditions, the floorplan and scan check, and
 `signoff run --early` on the placed database. Other targets: `make test`
 (the simulation part alone), `make synth`, `make place`, `make cts`,
