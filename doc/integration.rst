@@ -219,9 +219,19 @@ Known limits
   synchronizer, which a top timed through the views must keep itself.
 - There is no Liberty view of the shift mode. Shift is timed flat, with the
   netlist and the shift hand-off SDC.
-- With ``read_spef -path``, OpenSTA leaves each copy's port wires without
-  parasitics, so a flat top reads port paths as if they had no wire (58.9 ps
-  less on ``scan_in[7]`` at SS in run r07).
+- With ``read_spef -path``, OpenSTA puts each copy's port wire on the
+  top's net but its port node on the copy's pin, so a flat top reads port
+  paths as if they had no wire (58.9 ps less on ``scan_in[7]`` at SS in
+  run r07, 200.9 ps less on ``scan_out[15]`` at FF in run r16).
+  ``flow/views/trial_spef.tcl`` writes the port nets again on the top's
+  nets, with the top port as each net's node; a flat top needs the same.
+- Each ``scan_out`` port buffer sits by the last flop of its chain, not by
+  the pin, so the wires to the pins are long: on the final layout of run
+  r16, ``scan_out[15]`` had 9.0 kOhm and 42 fF of wire and a slew of
+  726 ps at the pin at SS (666 ps at FF), and 14 of the 16 ``scan_out``
+  pins had more than 140 ps at SS, where no other output pin had more than
+  124 ps. Scan shift runs at 5 ns, and the top should buffer ``scan_out``
+  right at the pins.
 - ``ldpc_decoder.pg.v`` keeps the decap, tap and filler cells, since the
   decaps hold devices in the GDS.
 - The SRAMs have only a typical view and no layout. Their timing is derated

@@ -122,7 +122,11 @@ Known limits
 - There is no Liberty view of the shift mode: shift is timed flat, with the
   netlist and the shift hand-off SDC.
 - Flat timing with ``read_spef -path`` leaves each copy's port wires
-  without parasitics (58.9 ps on ``scan_in[7]`` at SS in run r07).
+  without their port node (58.9 ps on ``scan_in[7]`` at SS in run r07);
+  ``flow/views/trial_spef.tcl`` shows the way round (review row R25).
+- The ``scan_out`` port buffers sit by the chains' last flops, so the
+  wires to the pins are long (726 ps of slew at ``scan_out[15]`` at SS in
+  run r16).
 - The SRAMs have only a typical view and no layout. Their timing is derated
   by 10% each way, their power is what Liberty states, and the GDS holds
   them as empty cells.
