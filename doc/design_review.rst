@@ -245,6 +245,8 @@ show the fault if it came back. Bench runs are named by their plusargs
        leaves an internal margin of 6 ps, which the integration note gives.
        Every scan input gets a port buffer in the scan stitch.
      - Sign-off hold at SS and FF against the margin, in the release record.
+       Closed on run r17, release 1.1's first run: +15.18 ps at SS,
+       +15.08 at TT and +12.15 at FF in ``func`` and ``shift``.
    * - R19
      - The top could not read the block's SDC. ``constraints/func.sdc``
        sources a helper that exists only on the build machine, takes its
@@ -364,7 +366,14 @@ checks of R16 and R19 passed on r07's layout. Run r11 ran the clock trim
 report's extraction (R15, R18): 313 hold buffers, and sign-off hold of
 +16.6 ps at SS, +11.3 at TT and +4.5 at FF in the whole run that ended
 SIGNOFF PASS. The FF figure leaves 1.5 ps less inside the block than the
-6 ps margin of R18. Stage slack on that layout is 101.9 and 58.4 ps, with
+6 ps margin of R18. Run r17, the first of release 1.1's two runs (R23),
+closed R18 with the ECO of R20 to R22 and R24: two rounds of 39 and
+40 min with their judgements (R20), each database written after its route
+and judged on its own extraction (R21), SS setup +16.55 ps with both
+corners in the repair (R22), and sign-off hold of +15.18, +15.08 and
++12.15 ps at SS, TT and FF equal to the judgement of its last round
+(R24). Its two-copy trial read +15.2 and +12.1 ps of hold at SS and FF
+(R25). R23's second run, ``make release``, is still to come. Stage slack on that layout is 101.9 and 58.4 ps, with
 the update at 310.9 ps printed and not bounded (R17).
 
 The review of the revision also worked through the symbol order (every symbol read, updated and written once

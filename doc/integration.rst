@@ -9,8 +9,12 @@ cross a copy on every third M7 track, and nothing else of the top may use M1
 to M8 over it. This note gives what the top must know to place, route, time
 and check the copies. The ports and their protocol are in the Interface of
 the LDPC decoder, and each figure here names the run that gave it. The
-views are those of release 1.0.1 (commit ``026eb8a``), signed off by its
-release run r14.
+views under ``views/`` are those of run r17, the first of release 1.1's
+two runs (run record "r17: release 1.1's first run"), which met every
+timing figure of 1.1 in sign-off but is not the release run: 1.1 is
+signed off only when ``make release`` from a fresh clone passes. Release
+1.0.1's views, signed off by its release run r14, are those of commit
+``026eb8a``.
 
 Views
 -----
@@ -39,9 +43,8 @@ View                                Made by
 ``6_final.gds``                     the flow's GDS, with the SRAMs as empty cells
 =================================== ===========================================================
 
-The GDS and SPEF files are too large to keep in the repository. The release
-record gives their size and SHA-256 (run record "r14: the release run of
-block 1.0.1"). They are the same files as release 1.0's.
+The GDS and SPEF files are too large to keep in the repository. The run
+record gives their size and SHA-256 (r17's for 1.1, r14's for 1.0.1).
 
 Synthesis names the result of the inlined Verilog function
 ``gf_multiply`` after its source file with the checkout's absolute path,
@@ -86,7 +89,8 @@ there.
 The IR drop figure assumed a bump site on M9 every 50 um for each rail,
 VSS offset by 25 um in both axes, each as points on the straps under a
 16 um pad. The block's own static drop at sign-off was 1.31% (9.2 mV) on
-VDD and 1.22% on VSS on the final layout of run r11. The
+VDD and 1.23% on VSS on the final layout of run r17 (1.22% on VSS in
+1.0). The
 limit of 2% a rail is shared with the top, whose drop adds to it.
 
 .. include:: integration_pins.rst
@@ -101,12 +105,15 @@ uncertainty (70 ps setup, 38 ps hold), and the top must keep within that.
 Scan shift runs both clocks at 5 ns.
 
 The insertion delay of each clock is the mean arrival at its registers. On
-the final layout of run r11, with the flow's extraction, it was 369.8 ps
-for ``clk`` and 380.5 ps for ``axi_clk`` at SS, and 229.5 and 214.3 ps at
-FF. The ``axi_clk`` root carries 17 delay buffers so that its registers
-meet the ``clk`` registers they exchange data with (13.3 ps apart at SS in
-r11). The SRAM clocks are taken off the tree early on purpose (80 to
-120 ps ahead of their registers at SS), and their pins are inside the block.
+the final layout of run r17, in sign-off, it was 369.7, 280.1 and 229.3 ps
+for ``clk`` at SS, TT and FF, and 380.3, 275.7 and 214.1 ps for
+``axi_clk`` (1.0, run r11 with the flow's extraction: 369.8 and 380.5 ps
+at SS, 229.5 and 214.3 ps at FF). The ``axi_clk`` root carries 17 delay
+buffers so that its registers meet the ``clk`` registers they exchange
+data with (13.3 ps apart at SS in r17, as in r11). The SRAM clocks are
+taken off the tree early on purpose (90.0 to 111.6 ps ahead of their
+registers at SS and 45.9 to 70.9 ps at FF in r17), and their pins are
+inside the block.
 
 Timing
 ------
@@ -133,13 +140,17 @@ ports get the copy's top-level names and its pins, cells and nets the
 instance path as a prefix, and the ``create_clock`` lines are read once.
 ``flow/views/trial_sdc.tcl`` does exactly that for two copies.
 
-The hold ECO repairs to an internal margin of 6 ps at SS and FF on the
-flow's extraction, since flat timing of a top has read hold inside an ASAP7
-block 4 to 6 ps worse than the block alone. Sign-off of run r11 left
-+16.6 ps at SS, +11.3 ps at TT and +4.5 ps at FF inside the block, on top
-of the SDC's 8 ps of hold uncertainty, so at FF the margin is 1.5 ps under
-the aim. The two-copy trial below read +7.0 ps at SS and +0.2 ps at FF,
-before review row R25 corrected its port wires.
+The hold ECO leaves an internal margin of at least 6 ps at SS, TT and FF,
+on top of the SDC's 8 ps of hold uncertainty, since flat timing of a top
+has read hold inside an ASAP7 block 4 to 6 ps worse than the block alone.
+It repairs with both corners loaded, aims at 10 ps and then at what its
+first route took back, and judges each round on a fresh extraction at
+each corner alone. Sign-off of run r17 read +15.18 ps at SS, +15.08 ps at
+TT and +12.15 ps at FF inside the block in ``func`` and ``shift`` (1.0:
++16.6, +11.3 and +4.5 ps), and the two-copy trial below read +15.2 ps at
+SS and +12.1 ps at FF. The worst hold paths are ``scan_in[7]`` into a
+check-store bank at SS and TT and a check-store bank-to-bank scan path at
+FF.
 A top that times the copies flat should keep the SDC's hold uncertainty
 for them.
 
@@ -164,7 +175,7 @@ Scan
 ----
 
 The block has 16 chains from ``scan_in[k]`` to ``scan_out[k]``, of 580 and
-581 flops in run r11. The ``clk`` flops come first, and a chain that passes
+581 flops in runs r11 and r17. The ``clk`` flops come first, and a chain that passes
 to the ``axi_clk`` flops does so once, through a ``DLLx1`` lockup latch. The
 scan flops have only an inverting output, so each chain inverts once per
 flop. ``scan_en`` is static during shift and capture, and the reset
@@ -202,14 +213,15 @@ to fail once on a bad input:
   the hand-off SDC and compares setup and hold at every port, and the
   decoded stream's clock-to-output, with flat timing of the routed block at
   the same corner. It fails where a port differs by more than 15 ps. On the
-  final layout of run r11 the largest difference was 4.6 ps at SS
-  (``s_axi_rdata[13]`` setup) and 3.4 ps at FF (``sr_data[45]`` setup).
-- On the views of run r11 the abstract check, the trial top and the SDC
-  trials passed, the last with worst setup and hold slack of +1.4 and
-  +7.0 ps at SS and +166.0 and +0.2 ps at FF in ``func``. The release runs
-  r13 and r14 gave the same figures for every views check. Those trial
-  figures were read before review row R25, with the port wires timed as
-  absent; the corrected trial gives the block's own sign-off figures.
+  final layout of run r17 the largest difference was 4.6 ps at SS
+  (``s_axi_awready`` setup) and 3.4 ps at FF (``sr_data[45]`` setup); r11
+  gave 4.6 ps (``s_axi_rdata[13]`` setup) and 3.4 ps.
+- On the views of run r17 every check passed, the SDC trials with worst
+  setup and hold slack of +16.6 and +15.2 ps at SS and +177.5 and +12.1 ps
+  at FF in ``func`` (``shift``: +488.3 / +15.2 and +670.9 / +12.1 ps), the
+  block's own sign-off figures. On release 1.0's views (r11, r13, r14) the
+  trials read +1.4 / +7.0 ps at SS and +166.0 / +0.2 ps at FF, before
+  review row R25, with the port wires timed as absent.
 
 Known limits
 ------------
@@ -226,12 +238,14 @@ Known limits
   ``flow/views/trial_spef.tcl`` writes the port nets again on the top's
   nets, with the top port as each net's node; a flat top needs the same.
 - Each ``scan_out`` port buffer sits by the last flop of its chain, not by
-  the pin, so the wires to the pins are long: on the final layout of run
-  r16, ``scan_out[15]`` had 9.0 kOhm and 42 fF of wire and a slew of
+  the pin, so the wires to the pins are long: on the final layout of runs
+  r16 and r17 (the same extraction, but for its date line),
+  ``scan_out[15]`` had 9.0 kOhm and 42 fF of wire and a slew of
   726 ps at the pin at SS (666 ps at FF), and 14 of the 16 ``scan_out``
   pins had more than 140 ps at SS, where no other output pin had more than
-  124 ps. Scan shift runs at 5 ns, and the top should buffer ``scan_out``
-  right at the pins.
+  124 ps. Sign-off's worst driver slew is on one of them,
+  ``scan_out_buffer_1/Y`` at 0.3176 ns against 0.32 ns. Scan shift runs
+  at 5 ns, and the top should buffer ``scan_out`` right at the pins.
 - ``ldpc_decoder.pg.v`` keeps the decap, tap and filler cells, since the
   decaps hold devices in the GDS.
 - The SRAMs have only a typical view and no layout. Their timing is derated

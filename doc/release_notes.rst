@@ -18,11 +18,40 @@ Release  Commit                           Release run  Result
                                                        SDC views.
 1.0.1    ``026eb8a``                      r14          ``SIGNOFF PASS``, 30 items, with
                                                        ``rebuilt`` 9 of 9.
+1.1      not yet released                 to come      First run r17 (``51289ad``): 28 items
+                                                       passed, ``rebuilt`` failed as its plan
+                                                       expects; views and figures committed.
 ======== ================================ ============ ===========================================
 
 Release 1.0.1 is the signed-off release. It has the layout of 1.0, and its
 hand-off SDCs carry the same lines in a fixed order. Neither release is
 tagged in the repository: a clone of it shows no tag.
+
+Release 1.1 (not yet released)
+------------------------------
+
+Release 1.1 keeps the frozen RTL, outline, macro tiles and constraints of
+1.0 and changes the layout from the clock tree on: one clock rule for
+every route (the layer's own spacing on M1 and M2, double from M3 up),
+never lowered, with a check of the project's own that no signal wire sits
+under it; and a hold ECO of up to two rounds that leaves at least 6 ps
+inside the block at SS, TT and FF. Its first run r17, ``make signoff
+SIGNOFF_ARGS=--record`` from a fresh clone of ``51289ad``, read in
+sign-off:
+
+- Setup +16.55 ps at SS, +130.31 at TT, +177.46 at FF in ``func``; hold
+  +15.18, +15.08 and +12.15 ps in ``func`` and ``shift``; ``shift`` setup
+  +488.3 ps at SS.
+- 58,196 cells (886 from the ECO; 52,909 after synthesis), 13.0% SLVT,
+  496,768 um of wire, no router marker, no DRC marker beyond the stock
+  rules, 0 signal wires under the clock rule on M3 to M7.
+- Static IR drop 1.31% on VDD and 1.23% on VSS; 87.75 mW at TT.
+- The two-copy trial of the hand-off SDCs at +15.2 ps of hold at SS and
+  +12.1 ps at FF (review row R25 corrected the trial).
+
+Its views are under ``views/``. It is released when ``make release`` from
+a fresh clone of the commit that holds them passes with ``lock``,
+``rebuilt`` and ``record`` (run record "r17: release 1.1's first run").
 
 Release 1.0.1
 -------------
@@ -114,7 +143,8 @@ Known limits
 
 - Hold inside the block is +4.5 ps at FF, 1.5 ps under the 6 ps margin
   that the hold ECO aims at, and a flat trial of two copies read +0.2 ps
-  at FF. A top that times the copies flat should keep the SDC's 8 ps of
+  at FF (1.0 and 1.0.1; r17 of 1.1 reads +12.15 ps, and the trial as
+  corrected by review row R25 +12.1 ps). A top that times the copies flat should keep the SDC's 8 ps of
   hold uncertainty for them.
 - The Liberty views time ``rst_n`` and ``axi_rst_n`` as ordinary inputs of
   their clock; the block bounds them by a 943 ps maximum delay into the
@@ -140,7 +170,8 @@ Known limits
   the same sums. The GDS of the earlier runs r11 and r12 keeps their
   checkout's path in 64 net names (as properties).
 - Wires that the hold ECO drew may sit at the plain M1 or M2 spacing from a
-  clock wire, where the tree's rule asks for double.
+  clock wire, where the tree's rule asks for double (1.0 and 1.0.1; in
+  1.1 the rule on M1 and M2 is the layer's own from the tree on).
 - A copy mirrored about the y axis falls 24 nm off the M7 grid when
   abutted, and needs a gap of 0.104 um plus a multiple of 0.192 um to keep
   the reserved tracks in phase.

@@ -9,63 +9,60 @@ limit and the counters. The block is built on ASAP7 at 1.06 GHz with ten
 SRAM macros and about 52,000 cells after synthesis, in Verilog, with
 OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Final layout, release run r14](runs/img/r14_route.png)
+![Final layout, run r17 (release 1.1, first run)](runs/img/r17_route.png)
 
-Release 1.0.1 is **signed off**. Its release run r14, `make release` in a
-fresh clone of commit `026eb8a` with an empty build folder, ended `SIGNOFF
-PASS ldpc_decoder: 30 passed; not applicable: frozen, antenna, levels,
-faults` with the release bars and an empty pending list. `lock`, `rebuilt`
-(9 of 9 views equal to views/) and `record` are among the 30, and every
-project script of `make signoff` and every check of `make views` passed
-(run record "r14: the release run of block 1.0.1"). The layout is 1.0's,
-and the GDS and both SPEF files have r13's SHA-256.
+Release 1.0.1 is the **signed-off** release. Its release run r14, `make
+release` in a fresh clone of commit `026eb8a` with an empty build folder,
+ended `SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen,
+antenna, levels, faults` with the release bars and an empty pending list.
+`lock`, `rebuilt` (9 of 9 views equal to views/) and `record` are among
+the 30 (run record "r14: the release run of block 1.0.1"). Release 1.0.1
+stays buildable from `026eb8a`.
+
+Release 1.1 is **not yet signed off**. Its first run r17 (run record
+"r17: release 1.1's first run"), `make signoff SIGNOFF_ARGS=--record` in
+a fresh clone of `51289ad` with an empty build folder, met every timing
+figure that 1.1 asks: hold +15.18 ps at SS, +15.08 at TT and +12.15 at FF
+in `func` and `shift` (1.0: +4.5 at FF), setup +16.55 ps at SS, the
+two-copy trial of the hand-off SDCs at +15.2 and +12.1 ps of hold at SS
+and FF, one clock rule kept by every route with 0 router markers and 0
+signal wires under it, and every 1.0 target. Its sign-off run ended
+`SIGNOFF FAIL ldpc_decoder (not signed off): 28 passed; failed: rebuilt`,
+since it compared its views with 1.0.1's, as review row R23 plans; its
+views and figures are now committed. What is open for 1.1 is its release
+run: `make release` from a fresh clone of the commit that holds r17's
+views, which must pass `lock`, `rebuilt` and `record` and give r17's
+files and sums, within six hours (r17's `make signoff` took 3 h 28 min).
 
 | Release | Commit | Release run | Result |
 | --- | --- | --- | --- |
 | 1.0 | `71a87ad` (record in `0849436`) | r13 | SIGNOFF PASS in r13. A clean rebuild of `0849436` at a second path failed `rebuilt` on the line order of two SDC views |
 | 1.0.1 | `026eb8a` | r14 | SIGNOFF PASS, 30 items, with `rebuilt` 9 of 9 |
+| 1.1 | not yet released | to come | first run r17 on `51289ad`: 28 items passed, `rebuilt` failed as planned; views and figures committed |
 
 Release 1.0's clean rebuild, from a fresh clone of `0849436` at a second
-path on another machine, repeated r13 exactly: the same router and ECO
-markers, setup +16.4 ps at SS and hold +4.5 ps at FF, 57,623 cells,
-87.7 mW, 4,698 cycles, and r13's GDS and SPEF sums. It failed `rebuilt`,
-and only that item, because `write_sdc` wrote the two SRAM derate lines
-of `ldpc_decoder_func_ss.sdc` and `ldpc_decoder_shift_ss.sdc` in the other
-order. 1.0 was signed off on runs in which that order happened to match.
-Release 1.0.1 writes the hand-off SDCs in a fixed order
+path on another machine, repeated r13 exactly but failed `rebuilt`,
+because `write_sdc` wrote two SRAM derate lines of two SDC views in the
+other order. Release 1.0.1 writes the hand-off SDCs in a fixed order
 (`flow/views/sdc_order.tcl`) and changes nothing else. Neither release
 carries a tag in the repository.
 
-The commits after `e5f5eca` carry the flow for release 1.1, so release
-1.0.1 is built from `026eb8a`. The tree step sets the clock rule once
-(the layer's own spacing on M1 and M2, double from M3 up) and the ECO no
-longer lowers it. The hold ECO runs in up to two rounds, each judged on
-a fresh extraction with one corner loaded, aims at 10 ps, and stops
-unless its two-corner session reads SS setup, SS hold and FF hold as
-that judgement does. `signoff/scripts/clock_spacing.py` joins the
-project scripts of `make signoff`. Run record "r15: where the hold ECO's
-margin went" gives the causes found on r14's layout.
-
-Run r16 (run record "r16: the 1.1 flow's first whole run") is the first
-whole run of that flow. It is not release 1.1's first run: its ECO ran
-three times on three commits, since its first two rounds showed faults
-in how the ECO read port budgets (review row R24). With the rule kept,
-the first route ended with 0 markers in six iterations and every ECO
-route with 0 markers in four, and the clock spacing check passed.
-Round B, judged the old way, failed sign-off on FF hold of the soft-read
-inputs (-7.3 ps) and passed every other item but `rebuilt`. Round C, the
-ECO as it stands at `70095ee`, needed its second round. Its sign-off run
-failed only `rebuilt`, as review row R23 expects while views/ holds
-1.0.1's views, and passed the other 28 items with hold +15.2 ps at SS,
-+15.1 at TT and +12.1 at FF in `func` and `shift`, setup +16.6 ps at SS,
-0 router and DRC markers, and every project script. Its two-copy trial
-of the hand-off SDCs read -1.4 ps of hold at FF; traced later, that was
-the trial timing the copies' port wires as absent (review row R25), and
-the corrected trial reads sign-off's figures on r16's views (+15.2 ps
-SS, +12.1 ps FF hold). Those figures are r16's and sign nothing off. Release 1.1's two runs, a clean `make
-signoff SIGNOFF_ARGS=--record` of one commit and then `make release`,
-are still to come, so the targets table below still gives release 1.0's
-figures.
+The commits after `e5f5eca` carry the flow for release 1.1. The tree
+step sets the clock rule once (the layer's own spacing on M1 and M2,
+double from M3 up) and the ECO no longer lowers it. The hold ECO runs in
+up to two rounds with both corners loaded, each judged on a fresh
+extraction with one corner loaded, reads the port budgets as sign-off
+does (review row R24), aims at 10 ps, and stops unless its session reads
+SS setup, SS hold and FF hold as the judgement of its input does.
+`signoff/scripts/clock_spacing.py` joins the project scripts of `make
+signoff`. Run record "r15: where the hold ECO's margin went" gives the
+causes found on r14's layout, and run record "r16: the 1.1 flow's first
+whole run" the faults in the ECO's reading of port budgets that its
+first rounds showed. r16's round C and r17 gave the same figures and the
+same views byte for byte. r16's two-copy trial read -1.4 ps of hold at
+FF: the trial timed the copies' port wires as absent (review row R25,
+`flow/views/trial_spef.tcl`), and the corrected trial reads the block's
+own sign-off figures.
 
 The four-lane RTL is frozen (commit `5a67387`, see the specification's RTL
 freeze section), and so is the outline. r13 and r14 built the layout of
@@ -74,22 +71,23 @@ IR drop and sign-off figures. Yosys names the result of an inlined
 function after the RTL's absolute path, so up to r12 the netlist views
 differed from one checkout to the next. The flow now cuts that path back
 to `rtl/` at the floorplan (commit `4622b25`) and the views scripts do the
-same (commit `c5d48fb`). Nothing is open, and every target is met. The
-known limits are listed in the release notes: FF hold +4.5 ps inside the
-block against the 6 ps that the ECO aims at, the DRC deck on 164 of 816
-windows, no LVS deck in the kit, and typical-only SRAM views with no
-layout.
+same (commit `c5d48fb`). For release 1.0.1 nothing is open. The
+known limits are listed in the release notes: in 1.0 and 1.0.1, FF hold
++4.5 ps inside the block against the 6 ps that the ECO aims at; in every
+release, the DRC deck on 164 of 816 windows, no LVS deck in the kit,
+typical-only SRAM views with no layout, and long `scan_out` port wires
+(726 ps of slew at `scan_out[15]`'s pin at SS).
 
-The hold ECO had stalled in r10 on 1,010 M1 and M2 spacing markers that
-the router also reports over the unchanged routed layout. Its marker
-report put every one of them on a clock net with the tree's double-spacing
-rule, at the short pin-access shapes beside the cells' rails, where the
-first route had let them stand. The ECO now routes with that rule's M1 and
-M2 spacing at the layer's own (the rule holds from M3 up), and its route
-ended with no marker after four iterations. It added 313 hold buffers.
-Sign-off hold is +16.6 ps at SS, +11.3 at TT and +4.5 at FF, so the FF
-margin left inside the block is 1.5 ps under the 6 ps that the ECO aims at
-on the flow's extraction.
+In release 1.0 the hold ECO had stalled in r10 on 1,010 M1 and M2
+spacing markers that the router also reports over the unchanged routed
+layout. Its marker report put every one of them on a clock net with the
+tree's double-spacing rule, at the short pin-access shapes beside the
+cells' rails, where the first route had let them stand. 1.0's ECO routed
+with that rule's M1 and M2 spacing at the layer's own (the rule holds from
+M3 up), and its route ended with no marker after four iterations. It
+added 313 hold buffers, and sign-off hold was +16.6 ps at SS, +11.3 at TT
+and +4.5 at FF. Release 1.1 sets that split rule at the tree step for
+every route instead.
 
 Earlier runs: r08 showed that more room between the check store's cells
 left the route markers unchanged, and that half of r07's markers sat on
@@ -110,39 +108,41 @@ update. The hand-off views and their checks are in the integration note
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Function, bit-exact against the model | all bench runs | 15 of 15 items pass (11 runs) | `signoff` bench, run r11 |
-| Gate-level runs, synthesized and final netlist | all | 22 of 22 items pass | `signoff` gatesim, run r11 |
-| Decode rate at 8 iterations, 4 lanes | 4,958 cycles | 4,698 cycles, exactly (n + 1) x 522 | `bench_codeword_cycles`, run r11 |
-| Update latency | 11 cycles | 5 cycles | latency script and unit bench, run r11 |
-| Setup, `func` and `shift` | 0 ps | +16.4 ps SS, +130.4 TT, +176.4 FF in `func`; +487.8 SS in `shift` | `signoff` slack, run r11 |
-| Hold, `func` and `shift` | 0 ps | +16.6 ps SS, +11.3 TT, +4.5 FF | `signoff` slack, run r11 |
-| Clock-pin slew at TT | 60 ps | 37.6 ps at worst, passes | `signoff` clocks, run r11 |
-| Port registers from the mean arrival | 5% or 30 ps | 37.0 ps, passes (5% is 47.2 ps) | `signoff` clocks, run r11 |
-| Macro clock ahead of its flops | 80 to 120 ps SS, 35 ps FF | 90.4 to 111.7 ps SS, 46.1 to 71.0 ps FF | clock report on the final layout, run r11 |
-| Stage slack, stages 2 and 3 | 0 to 235.75 ps | 101.9 and 58.4 ps (final layout); check-store update 310.9 ps, not bounded | stage-slack script, run r11 |
-| Loads of a flop through buffers | 24 | 23 at most, placed and final | fanout script, run r11 |
-| SLVT share | 35% | 13.2% of 57,623 cells (final) | SLVT script, run r11 |
-| Utilization and outline | 48%, 1.5:1 | 48.1%, 316.764 x 211.14 um core, die 78,751 um2 | floorplan check, run r11 |
-| Cells | about 50,000 | 52,909 at synthesis, 53,044 placed, 57,623 final (313 from the hold ECO) | runs r10 and r11 |
-| Static IR drop | 2% per rail | 1.31% VDD (9.2 mV), 1.22% VSS | `signoff` ir, run r11 |
-| Power | none set | 87.7 mW at TT (57.7 mW macros) | `signoff` power, run r11 |
-| Routing | no overflow, no marker | overflow 0; 0 router markers; 0 DRC markers beyond stock; LVS passes | `signoff` routing, drc, lvs, run r11 |
-| Scan chains | 16, balanced, flushed | 16 of 580 to 581 flops, pass | scan-shift script, final netlist, run r11 |
-| Four-state reset | no unknown control output | pass (RTL and final netlist) | four-state runs, run r11 |
-| RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage, run r11 |
-| Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff` mutants, run r11 |
+| Function, bit-exact against the model | all bench runs | 15 of 15 items pass (11 runs) | `signoff` bench, run r17 |
+| Gate-level runs, synthesized and final netlist | all | 22 of 22 items pass | `signoff` gatesim, run r17 |
+| Decode rate at 8 iterations, 4 lanes | 4,958 cycles | 4,698 cycles, exactly (n + 1) x 522 | `bench_codeword_cycles`, run r17 |
+| Update latency | 11 cycles | 5 cycles | latency script and unit bench, run r17 |
+| Setup, `func` and `shift` | 0 ps | +16.55 ps SS, +130.31 TT, +177.46 FF in `func`; +488.3 SS in `shift` | `signoff` slack, run r17 |
+| Setup at SS, release 1.1 | +10 ps | +16.55 ps (`dec_ready` to `u_dec_egress/skid0_data[26]`) | `signoff` slack, run r17 |
+| Hold, `func` and `shift`, release 1.1 | +6.0 ps at SS, TT, FF | +15.18 ps SS, +15.08 TT, +12.15 FF | `signoff` slack, run r17 |
+| Hold in the two-copy trial of the hand-off SDCs | 0 ps at SS and FF | +15.2 ps SS, +12.1 ps FF | `make views`, run r17 |
+| Signal wires under the clock rule (M3 to M7) | 0 | 0; closest 0.037, 0.050, 0.050, 0.082 um on M3 to M6 | clock spacing script, run r17 |
+| Clock-pin slew at TT | 60 ps | 37.0 ps at worst, passes | `signoff` clocks, run r17 |
+| Port registers from the mean arrival | 5% or 30 ps | 37.4 ps, passes (5% is 47.2 ps) | `signoff` clocks, run r17 |
+| Macro clock ahead of its flops | 80 to 120 ps SS, 35 ps FF | 90.0 to 111.6 ps SS, 45.9 to 70.9 ps FF | clock report on the final layout, run r17 |
+| Stage slack, stages 2 and 3 | 0 to 235.75 ps | 104.42 and 58.26 ps (final layout); check-store update 310.98 ps, not bounded | stage-slack script, run r17 |
+| Loads of a flop through buffers | 24 | 23 at most, placed and final | fanout script, run r17 |
+| SLVT share | 35% | 13.0% of 58,196 cells (final) | SLVT script, run r17 |
+| Utilization and outline | 48%, 1.5:1 | 48.1%, 316.764 x 211.14 um core, die 78,751 um2 | floorplan check, run r17 |
+| Cells | about 50,000 | 52,909 at synthesis, 58,196 final (886 from the hold ECO) | run r17 |
+| Static IR drop | 2% per rail | 1.31% VDD (9.2 mV), 1.23% VSS | `signoff` ir, run r17 |
+| Power | none set | 87.75 mW at TT (57.66 mW macros) | `signoff` power, run r17 |
+| Routing | no overflow, no marker | overflow 0; 0 router markers in every route, no rule lowered; 0 DRC markers beyond stock; LVS passes | `signoff` routing, drc, lvs, run r17 |
+| Scan chains | 16, balanced, flushed | 16 of 580 to 581 flops, pass | scan-shift script, final netlist, run r17 |
+| Four-state reset | no unknown control output | pass (RTL and final netlist) | four-state runs, run r17 |
+| RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage, run r17 |
+| Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff` mutants, run r17 |
+| SIGNOFF PASS with `lock`, `rebuilt`, `record`; `make release` within 6 h | release 1.1 | open: the release run is to come; r17 failed `rebuilt` as planned (views/ held 1.0.1's) | `make release` |
 
-Figures come from run r11 (run record "r11: the hold ECO routed, and the whole sign-off run passes"): `make signoff
-SIGNOFF_ARGS=--record` on commit `55413bb`, whose stages up to the routed
-layout were built by `make signoff` in a fresh clone of `ca74edb` (run
-r10) and were up to date, and whose clock trim, hold ECO, final report,
-GDS, whole sign-off run and project scripts ran anew. The release rebuilds
-r12 (commit `46ec15b`), r13 (commit `71a87ad`, release 1.0) and r14
-(commit `026eb8a`, release 1.0.1), each from an empty build folder, gave
-the same figures, and the `record` items of r13 and r14 passed against
-them. The sign-off figures
-are recorded in runs/signoff.csv, and signoff/pending is empty. The calibration and clock figures are
-in the run records of r09 and r11.
+Figures come from run r17 (run record "r17: release 1.1's first run"):
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
+`51289ad` with an empty build folder, then `make views-commit` and `make
+views` in the same clone. Its views, runs/signoff.csv and the layout
+picture are committed from that clone, and its sign-off run passed 28
+items and failed only `rebuilt`, which compared the views with release
+1.0.1's. Release 1.0 and 1.0.1's figures are in their run records (r11,
+r13, r14): setup +16.4 ps at SS, hold +16.6, +11.3 and +4.5 ps at SS, TT
+and FF, 57,623 cells. signoff/pending is empty.
 
 ## Using the repository
 
