@@ -155,6 +155,10 @@ corrected two-copy trial of ``51289ad``::
 Every check passed. The two-copy trial reads the block's own sign-off
 figures at SS and FF, at least 0 as 1.1 asks.
 
+After ``make views-commit``, ``signoff run --only rebuilt`` in the r17
+clone read ``PASS rebuilt 9 of 9 items passed``: the committed views are
+the ones that r17 wrote.
+
 Sums
 ----
 
