@@ -94,16 +94,16 @@ first pass slowed down after 40%::
 It had not passed 70% after 37 minutes on 8 threads, so the three passes
 end after the evening. Where the router spends its time was not examined.
 
-=============  ============  ==========================================
-Stage          Wall time     Note
-=============  ============  ==========================================
-Synthesis      1 min 37 s
-Floorplan      2 min 48 s
-Placement      16 min 2 s    global placement 6 min 15 s
-Clock tree     33 min 59 s   SRAM hook-up 16 min, repair 11 min
-Global route   9 min 16 s    pin access about 5 min, no repair
-Detailed route               running
-=============  ============  ==========================================
+===============  ============  ==========================================
+Stage            Wall time     Note
+===============  ============  ==========================================
+Synthesis        1 min 37 s
+Floorplan        2 min 48 s
+Placement        16 min 2 s    global placement 6 min 15 s
+Clock tree       33 min 59 s   SRAM hook-up 16 min, repair 11 min
+Global route     9 min 16 s    pin access about 5 min, no repair
+Detailed route                 running
+===============  ============  ==========================================
 
 Unfinished
 ----------

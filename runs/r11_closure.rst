@@ -1,5 +1,5 @@
 r11: the hold ECO routed, and the whole sign-off run passes
-==========================================================
+============================================================
 
 .. figure:: img/r11_route.png
 
@@ -69,7 +69,7 @@ M1     clock net and itself                 234
 M2     clock net and a signal net            83
 M1     clock net and a cell                  39
 M2     two clock nets                        19
-M1/M2  ``net5178`` (a clock net) and a rail   6
+M1/M2  ``net5178`` (clock) and a rail         6
 M2     clock net and a cell                   1
 =====  =================================  =======
 

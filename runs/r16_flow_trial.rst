@@ -65,7 +65,7 @@ both, one register for both corners, midway arrivals            +17.79    +2.60 
 both, one tree pin, midway arrivals                             +27.66    -3.14    +161.65   -5.59
 both, one tree pin, late arrival for -max, early for -min       +24.19    -6.61    +158.32   -5.59
 one corner each, parasitics before SDC (as sign-off reads)      +15.80    -4.39    +176.40   -10.05
-both, ``70095ee`` (round C)                                     see below
+both, ``70095ee`` (round C)                                     below
 ==============================================================  ========  =======  ========  =======
 
 Three faults showed in turn:

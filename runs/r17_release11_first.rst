@@ -101,7 +101,8 @@ Hold, SS                          +15.18 ps, ``scan_in[7]`` to ``u_check_store/`
                                   ``gen_row[2]...bank0_group[15]/SI``
 Hold, TT                          +15.08 ps, the same path                            +11.35 ps
 Hold, FF                          +12.15 ps, ``u_check_store/gen_row[0]``             +4.47 ps
-                                  ``...bank0_group[54]`` to ``...bank1_group[23]/SI``
+                                  ``...bank0_group[54]`` to
+                                  ``...bank1_group[23]/SI``
 Hold and setup in ``shift``       hold as in ``func``; setup +488.3 ps at SS          the same; +487.8 ps
 Output ports, SS / FF             setup +114.3 ps (``scan_out[15]``), hold +44.7 ps   not in r13's record
                                   at FF (``s_axi_rdata[7]``)
