@@ -246,7 +246,8 @@ show the fault if it came back. Bench runs are named by their plusargs
        Every scan input gets a port buffer in the scan stitch.
      - Sign-off hold at SS and FF against the margin, in the release record.
        Closed on run r17, release 1.1's first run: +15.18 ps at SS,
-       +15.08 at TT and +12.15 at FF in ``func`` and ``shift``.
+       +15.08 at TT and +12.15 at FF in ``func`` and ``shift``; the
+       release run r18 read the same.
    * - R19
      - The top could not read the block's SDC. ``constraints/func.sdc``
        sources a helper that exists only on the build machine, takes its
@@ -309,7 +310,9 @@ show the fault if it came back. Bench runs are named by their plusargs
        whose views and figures are committed, then ``make release`` from a
        fresh clone, which must give the same files.
      - The release record of 1.1, with ``rebuilt`` and ``record`` among the
-       passed items.
+       passed items. Closed on run r18, ``make release`` from a fresh clone
+       of the commit holding r17's views: ``rebuilt`` 9 of 9, ``record``
+       17 of 17, the same GDS, SPEF and view sums as r17.
    * - R24
      - A repair with SS and FF loaded reads the port budgets unlike
        sign-off. OpenSTA keeps one reference pin for a port's input delay,
@@ -373,8 +376,12 @@ and judged on its own extraction (R21), SS setup +16.55 ps with both
 corners in the repair (R22), and sign-off hold of +15.18, +15.08 and
 +12.15 ps at SS, TT and FF equal to the judgement of its last round
 (R24). Its two-copy trial read +15.2 and +12.1 ps of hold at SS and FF
-(R25). R23's second run, ``make release``, is still to come. Stage slack on that layout is 101.9 and 58.4 ps, with
-the update at 310.9 ps printed and not bounded (R17).
+(R25). R23's second run r18, ``make release`` from a fresh clone of the
+commit that holds r17's views and figures, gave the same files and
+figures and ended SIGNOFF PASS with ``lock``, ``rebuilt`` and ``record``
+among its 30 items, which closed R23. Stage slack was 101.9 and 58.4 ps
+on r11's layout and 104.42 and 58.26 ps on r17's and r18's, with the
+update printed and not bounded (310.9 and 310.98 ps, R17).
 
 The review of the revision also worked through the symbol order (every symbol read, updated and written once
 a pass), the windows of four checks (no check hit twice in a cycle), the

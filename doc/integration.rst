@@ -9,12 +9,12 @@ cross a copy on every third M7 track, and nothing else of the top may use M1
 to M8 over it. This note gives what the top must know to place, route, time
 and check the copies. The ports and their protocol are in the Interface of
 the LDPC decoder, and each figure here names the run that gave it. The
-views under ``views/`` are those of run r17, the first of release 1.1's
-two runs (run record "r17: release 1.1's first run"), which met every
-timing figure of 1.1 in sign-off but is not the release run: 1.1 is
-signed off only when ``make release`` from a fresh clone passes. Release
-1.0.1's views, signed off by its release run r14, are those of commit
-``026eb8a``.
+views under ``views/`` are those of release 1.1, written by its first run
+r17 (run record "r17: release 1.1's first run") and written again, byte
+for byte, by its release run r18, which signed 1.1 off (run record "r18:
+the release run of block 1.1"). The layout figures below come from r17
+and r18, which built the same GDS and SPEF files. Release 1.0.1's views,
+signed off by its release run r14, are those of commit ``026eb8a``.
 
 Views
 -----
@@ -44,7 +44,8 @@ View                                Made by
 =================================== ===========================================================
 
 The GDS and SPEF files are too large to keep in the repository. The run
-record gives their size and SHA-256 (r17's for 1.1, r14's for 1.0.1).
+record gives their size and SHA-256 (r18's for 1.1, equal to r17's;
+r14's for 1.0.1).
 
 Synthesis names the result of the inlined Verilog function
 ``gf_multiply`` after its source file with the checkout's absolute path,
@@ -55,8 +56,9 @@ scan flop swap at the floorplan, and the views sessions do the same on the
 database that they read (``flow/views/names.tcl``), so that the netlist,
 SPEF and GDS do not depend on where the checkout lies. The release runs
 r13 and r14 and a rebuild of 1.0 at a second path gave the same GDS and
-SPEF sums, and grep finds no checkout path in r13's netlist, SPEF or GDS
-(run record "r13: the release run of block 1.0"). The layouts of runs r11 and r12 were built before
+SPEF sums, as did 1.1's runs r17 and r18, and grep finds no checkout
+path in r13's netlist, SPEF or GDS (run record "r13: the release run of
+block 1.0"). The layouts of runs r11 and r12 were built before
 the flow did this: their databases and GDS (which carries net names as
 properties) keep the full path, and only their views are cut back.
 
@@ -89,8 +91,8 @@ there.
 The IR drop figure assumed a bump site on M9 every 50 um for each rail,
 VSS offset by 25 um in both axes, each as points on the straps under a
 16 um pad. The block's own static drop at sign-off was 1.31% (9.2 mV) on
-VDD and 1.23% on VSS on the final layout of run r17 (1.22% on VSS in
-1.0). The
+VDD and 1.23% on VSS on the final layout of runs r17 and r18 (1.22% on
+VSS in 1.0). The
 limit of 2% a rail is shared with the top, whose drop adds to it.
 
 .. include:: integration_pins.rst
@@ -145,7 +147,7 @@ on top of the SDC's 8 ps of hold uncertainty, since flat timing of a top
 has read hold inside an ASAP7 block 4 to 6 ps worse than the block alone.
 It repairs with both corners loaded, aims at 10 ps and then at what its
 first route took back, and judges each round on a fresh extraction at
-each corner alone. Sign-off of run r17 read +15.18 ps at SS, +15.08 ps at
+each corner alone. Sign-off of runs r17 and r18 read +15.18 ps at SS, +15.08 ps at
 TT and +12.15 ps at FF inside the block in ``func`` and ``shift`` (1.0:
 +16.6, +11.3 and +4.5 ps), and the two-copy trial below read +15.2 ps at
 SS and +12.1 ps at FF. The worst hold paths are ``scan_in[7]`` into a
@@ -175,7 +177,7 @@ Scan
 ----
 
 The block has 16 chains from ``scan_in[k]`` to ``scan_out[k]``, of 580 and
-581 flops in runs r11 and r17. The ``clk`` flops come first, and a chain that passes
+581 flops in runs r11, r17 and r18. The ``clk`` flops come first, and a chain that passes
 to the ``axi_clk`` flops does so once, through a ``DLLx1`` lockup latch. The
 scan flops have only an inverting output, so each chain inverts once per
 flop. ``scan_en`` is static during shift and capture, and the reset
@@ -213,10 +215,10 @@ to fail once on a bad input:
   the hand-off SDC and compares setup and hold at every port, and the
   decoded stream's clock-to-output, with flat timing of the routed block at
   the same corner. It fails where a port differs by more than 15 ps. On the
-  final layout of run r17 the largest difference was 4.6 ps at SS
+  final layout of runs r17 and r18 the largest difference was 4.6 ps at SS
   (``s_axi_awready`` setup) and 3.4 ps at FF (``sr_data[45]`` setup); r11
   gave 4.6 ps (``s_axi_rdata[13]`` setup) and 3.4 ps.
-- On the views of run r17 every check passed, the SDC trials with worst
+- On the views of runs r17 and r18 every check passed, the SDC trials with worst
   setup and hold slack of +16.6 and +15.2 ps at SS and +177.5 and +12.1 ps
   at FF in ``func`` (``shift``: +488.3 / +15.2 and +670.9 / +12.1 ps), the
   block's own sign-off figures. On release 1.0's views (r11, r13, r14) the
@@ -239,7 +241,7 @@ Known limits
   nets, with the top port as each net's node; a flat top needs the same.
 - Each ``scan_out`` port buffer sits by the last flop of its chain, not by
   the pin, so the wires to the pins are long: on the final layout of runs
-  r16 and r17 (the same extraction, but for its date line),
+  r16, r17 and r18 (the same extraction, but for its date line),
   ``scan_out[15]`` had 9.0 kOhm and 42 fF of wire and a slew of
   726 ps at the pin at SS (666 ps at FF), and 14 of the 16 ``scan_out``
   pins had more than 140 ps at SS, where no other output pin had more than

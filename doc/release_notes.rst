@@ -4,7 +4,8 @@ Release notes, LDPC decoder block
 ``ldpc_decoder`` is the four-lane decoder of the (2048, 1792) GF(16) code
 on ASAP7 at 1.06 GHz, 338.364 x 232.74 um with its ten SRAMs, built from
 the frozen RTL of commit ``5a67387``. Release 1.0 was its first hand-off to
-the controller's team, and release 1.0.1 replaces it.
+the controller's team, release 1.0.1 replaced it, and release 1.1 replaces
+1.0.1.
 
 Releases
 --------
@@ -18,17 +19,19 @@ Release  Commit                           Release run  Result
                                                        SDC views.
 1.0.1    ``026eb8a``                      r14          ``SIGNOFF PASS``, 30 items, with
                                                        ``rebuilt`` 9 of 9.
-1.1      not yet released                 to come      First run r17 (``51289ad``): 28 items
-                                                       passed, ``rebuilt`` failed as its plan
-                                                       expects; views and figures committed.
+1.1      ``fcb15cc``                      r18          ``SIGNOFF PASS``, 30 items, with
+                                                       ``rebuilt`` 9 of 9 and ``record`` 17 of
+                                                       17; the same files and figures as the
+                                                       first run r17 (``51289ad``).
 ======== ================================ ============ ===========================================
 
-Release 1.0.1 is the signed-off release. It has the layout of 1.0, and its
-hand-off SDCs carry the same lines in a fixed order. Neither release is
-tagged in the repository: a clone of it shows no tag.
+Release 1.1 is the signed-off release. Release 1.0.1 has the layout of
+1.0, and its hand-off SDCs carry the same lines in a fixed order; it stays
+buildable from its commit. No release is tagged in the repository: a
+clone of it shows no tag.
 
-Release 1.1 (not yet released)
-------------------------------
+Release 1.1
+-----------
 
 Release 1.1 keeps the frozen RTL, outline, macro tiles and constraints of
 1.0 and changes the layout from the clock tree on: one clock rule for
@@ -49,9 +52,15 @@ sign-off:
 - The two-copy trial of the hand-off SDCs at +15.2 ps of hold at SS and
   +12.1 ps at FF (review row R25 corrected the trial).
 
-Its views are under ``views/``. It is released when ``make release`` from
-a fresh clone of the commit that holds them passes with ``lock``,
-``rebuilt`` and ``record`` (run record "r17: release 1.1's first run").
+Its views are under ``views/``. Its release run r18, ``make release`` in a
+fresh clone of ``fcb15cc``, the commit that holds those views and r17's
+recorded figures, with an empty build folder, ended ``SIGNOFF PASS
+ldpc_decoder: 30 passed; not applicable: frozen, antenna, levels, faults``
+with the release bars, in 2 h 39 min. ``lock``, ``rebuilt`` (9 of 9) and
+``record`` (17 of 17) are among the 30, and every project script and views
+check passed. Its figures equal r17's above, and its GDS, both SPEF files
+and the kept views have r17's SHA-256 (run record "r18: the release run of
+block 1.1").
 
 Release 1.0.1
 -------------
@@ -143,9 +152,9 @@ Known limits
 
 - Hold inside the block is +4.5 ps at FF, 1.5 ps under the 6 ps margin
   that the hold ECO aims at, and a flat trial of two copies read +0.2 ps
-  at FF (1.0 and 1.0.1; r17 of 1.1 reads +12.15 ps, and the trial as
-  corrected by review row R25 +12.1 ps). A top that times the copies flat should keep the SDC's 8 ps of
-  hold uncertainty for them.
+  at FF (1.0 and 1.0.1; 1.1 reads +12.15 ps in r17 and r18, and the
+  trial as corrected by review row R25 +12.1 ps). A top that times the
+  copies flat should keep the SDC's 8 ps of hold uncertainty for them.
 - The Liberty views time ``rst_n`` and ``axi_rst_n`` as ordinary inputs of
   their clock; the block bounds them by a 943 ps maximum delay into the
   synchronizer, which a top timed through the views must keep itself.
@@ -167,8 +176,9 @@ Known limits
   are checked by the project's scan-shift run on the final netlist.
 - The GDS and SPEF sums of the release records do not depend on the
   checkout's path: r13, r14 and the rebuild of 1.0 at a second path gave
-  the same sums. The GDS of the earlier runs r11 and r12 keeps their
-  checkout's path in 64 net names (as properties).
+  the same sums, and so did 1.1's runs r17 and r18. The GDS of the
+  earlier runs r11 and r12 keeps their checkout's path in 64 net names
+  (as properties).
 - Wires that the hold ECO drew may sit at the plain M1 or M2 spacing from a
   clock wire, where the tree's rule asks for double (1.0 and 1.0.1; in
   1.1 the rule on M1 and M2 is the layer's own from the tree on).

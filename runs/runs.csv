@@ -39,3 +39,4 @@ r14-release,AO221x1 AO221x2 AO222x2 left out (52909 cells),make release from a f
 r16-roundB,AO221x1 AO221x2 AO222x2 left out (52909 cells),make signoff --record from a fresh clone of b73453d; hold ECO round B at 640ff44 (not a clean run of one commit),18.6,,176.6,,-7.3,0,SIGNOFF FAIL (slack: FF hold -7.3 ps on sr_data[7]; rebuilt 0 of 9 as R23 expects; 27 other items pass),57693,8345,,13.2,1.1 clock rule kept in every route (0 markers; clock spacing check passes); ECO judged with the SDC before the parasitics read FF hold +8.3 ps
 r16-roundC,AO221x1 AO221x2 AO222x2 left out (52909 cells),make signoff --record from a fresh clone of b73453d; hold ECO rounds 1 and 2 at 70095ee (not a clean run of one commit),16.6,,177.5,,12.1,0,SIGNOFF FAIL (rebuilt 0 of 9 as R23 expects: views/ are 1.0.1's; 28 other items pass),58196,8381,,13.0,hold +15.2 SS +15.1 TT +12.1 FF in func and shift; 886 ECO cells over two rounds; every project script passes incl clock spacing; judged figures equal sign-off's
 r17,AO221x1 AO221x2 AO222x2 left out (52909 cells),make signoff --record from a fresh clone of 51289ad (release 1.1 first run; clean run of one commit),16.6,,177.5,,12.1,0,SIGNOFF FAIL (rebuilt 0 of 9 as R23 expects for the first run; record not applicable in a --record run; 28 other items pass),58196,8381,,13.0,hold +15.2 SS +15.1 TT +12.1 FF in func and shift; two-copy trial +15.2 SS +12.1 FF; same figures and views as r16 round C; make signoff 3 h 28 min
+r18-release,AO221x1 AO221x2 AO222x2 left out (52909 cells),make release from a fresh clone of fcb15cc (release 1.1 release run: whole rebuild and release sign-off run),16.6,,177.5,,12.1,0,SIGNOFF PASS (30 passed; lock and rebuilt 9 of 9 and record 17 of 17 among them),58196,8381,,13.0,release 1.1: same GDS SPEF and view sums as r17; hold +15.2 SS +15.1 TT +12.1 FF in func and shift; two-copy trial +15.2 SS +12.1 FF; make release 2 h 39 min on 12 threads; every project script and every views check passes
