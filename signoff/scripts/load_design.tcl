@@ -45,6 +45,45 @@ proc read_slow_liberty {check odb_path} {
     }
 }
 
+# FF Liberty of the flavours used (0.77 V, 0 C), then the same typical fakeram views
+proc read_fast_liberty {check odb_path} {
+    set scratch [odb::dbDatabase_create]
+    odb::read_db $scratch $odb_path
+    set flavours {}
+    set masters {}
+    foreach lib [$scratch getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[regexp {_ASAP7_75t_(R|L|SL|SRAM)$} $name -> flavour]} { dict set flavours $flavour 1 }
+            if {[$master isBlock]} { lappend masters $name }
+        }
+    }
+    odb::dbDatabase_destroy $scratch
+    if {![dict size $flavours]} { fail $check "$odb_path holds no ASAP7 standard cells" }
+
+    suppress_message STA 1212
+    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    set names {R RVT L LVT SL SLVT SRAM SRAM}
+    foreach flavour [dict keys $flavours] {
+        set files [glob -nocomplain $lib_dir/asap7sc7p5t_*_[dict get $names $flavour]_FF_nldm_*.lib*]
+        if {![llength $files]} { fail $check "no FF Liberty for flavour $flavour under $lib_dir" }
+        # The kit links SIMPLE_RVT_FF's 211120 name to its 250407 file, so
+        # links are followed and every file is read once.
+        set targets {}
+        foreach file [lsort $files] {
+            if {[string match *_FAKE.lib [file tail $file]]} continue
+            if {[file type $file] eq "link"} { set file [file join [file dirname $file] [file readlink $file]] }
+            dict set targets [file normalize $file] 1
+        }
+        foreach file [dict keys $targets] { read_liberty $file }
+    }
+    foreach master [lsort -unique $masters] {
+        set file $lib_dir/$master.lib
+        if {![file isfile $file]} { fail $check "no Liberty for macro $master" }
+        read_liberty $file
+    }
+}
+
 # The flow's layer RC for placement estimates, or its extraction rules for a routed database
 proc annotate_parasitics {check spef} {
     set platform $::env(FLOW_HOME)/platforms/asap7
