@@ -6,6 +6,8 @@ WORK_HOME ?= $(CURDIR)/build/flow
 NUM_CORES ?= 12
 RESULTS   := $(WORK_HOME)/results/asap7/ldpc_decoder/base
 LOGS      := $(WORK_HOME)/logs/asap7/ldpc_decoder/base
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_V   := $(RESULTS)/6_final.v
 
 # The platform overwrites DONT_USE_CELLS from its own config, so the list is
 # given on the command line. DFFHQx4 has no scan twin. AO221x1, AO221x2 and
@@ -93,13 +95,13 @@ $(CLOCK_FILL): $(FLOW_FILL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock \
 	  ECO_IN=$(FLOW_FILL) ECO_OUT=$(CLOCK_FILL) ECO_SPEF=$(FLOW_SPEF)
 
-# judge_round,DATABASE: fresh extraction, then each corner alone
+# judge_round,DATABASE[,FLOW]: fresh extraction, then each corner alone
 define judge_round
 	rm -f $(1:.odb=.judge) $(1:.odb=.judge.tmp)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_judge.tcl RUN_LOG_NAME_STEM=$(notdir $(1:.odb=))_extract \
+	$(or $(2),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/flow/eco_judge.tcl RUN_LOG_NAME_STEM=$(notdir $(1:.odb=))_extract \
 	  ECO_JUDGE_STEP=extract ECO_IN=$(1) ECO_JUDGE_SPEF=$(1:.odb=.spef)
 	for corner in $(JUDGE_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_judge.tcl RUN_LOG_NAME_STEM=$(notdir $(1:.odb=))_judge_$$corner \
+	  $(or $(2),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/flow/eco_judge.tcl RUN_LOG_NAME_STEM=$(notdir $(1:.odb=))_judge_$$corner \
 	    CORNERS=$$corner ECO_JUDGE_STEP=corner ECO_IN=$(1) ECO_JUDGE_SPEF=$(1:.odb=.spef) \
 	    ECO_JUDGE_OUT=$(1:.odb=.judge.tmp) || exit 1; \
 	done
@@ -161,6 +163,44 @@ eco: $(ECO2)
 	$(ORFS) do-gds
 	python3 flow/gds_dates.py $(RESULTS)/6_final.gds
 
+# Scan-out port drive ECO on the base's final database
+#
+# Its own flow variant, so that the base's results stay as they are. The
+# ECO writes 6_1_fill_scan.odb of the variant, judged on a fresh extraction
+# at each corner alone, and the variant's final report, netlist and GDS are
+# made from it. The spacing is derived in the flow's documentation
+# (Implementation flow, Scan-out port drive ECO): at 100 um the first trial
+# left 145.4 ps at a repeater's input at SS, and 80 um keeps the Elmore
+# estimate on the worst rerouted wire at 127 ps, under the 150 ps bound.
+ECO_SCAN_SPACING ?= 80
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco1
+ECO_RESULTS := $(WORK_HOME)/results/asap7/ldpc_decoder/eco1
+ECO_LOGS    := $(WORK_HOME)/logs/asap7/ldpc_decoder/eco1
+SCAN_ECO    := $(ECO_RESULTS)/6_1_fill_scan.odb
+ECO_FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_V   := $(ECO_RESULTS)/6_final.v
+
+.PHONY: eco-scan
+
+$(SCAN_ECO): $(FINAL_ODB) flow/eco_scan_out.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_scan_out.tcl RUN_LOG_NAME_STEM=6_0_eco_scan_out \
+	  ECO_IN=$(FINAL_ODB) ECO_OUT=$@ ECO_SCAN_SPACING=$(ECO_SCAN_SPACING)
+	cp $(RESULTS)/6_1_fill.sdc $(@:.odb=.sdc)
+
+$(SCAN_ECO:.odb=.judge): $(SCAN_ECO)
+	$(call judge_round,$(SCAN_ECO),$(ECO_ORFS))
+	cat $@
+
+$(ECO_FINAL_ODB): $(SCAN_ECO:.odb=.judge)
+	cp $(SCAN_ECO) $(ECO_RESULTS)/6_1_fill.odb
+	cp $(SCAN_ECO:.odb=.sdc) $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	python3 flow/gds_dates.py $(ECO_RESULTS)/6_final.gds
+
+eco-scan: $(ECO_FINAL_ODB)
+
 # Through global placement, then the checks that must stop a landing
 ci-flow:
 	$(ORFS) 3_3_place_gp
@@ -189,6 +229,7 @@ test-model:
 test-rtl:
 	signoff lock
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/ci/rtl
+	signoff run $(ECO_CONFIG) --only lock --out build/ci/eco1_lock
 
 test-unit:
 	tests/unit/run.sh
@@ -197,14 +238,17 @@ test-fourstate:
 	tests/fourstate/run.sh
 
 # The kept hand-off SDCs are in the fixed order, which does not depend on write_sdc's,
-# and the two-copy trial's port wires are written on the trial top's nets
+# the two-copy trial's port wires are written on the trial top's nets, and
+# the LEF comparison of the ECO level finds a moved pin or obstruction
 test-views:
 	python3 tests/views/test_sdc_order.py
 	python3 tests/views/test_trial_spef.py
+	python3 tests/views/test_compare_lef.py
 
 ci-checks:
 	python3 signoff/scripts/floorplan_check.py $(PLACED_GP)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_GP) --out build/ci/early
+	signoff run $(ECO_CONFIG) --early $(PLACED_GP) --out build/ci/eco1_early
 
 vectors:
 	python3 model/gen_vectors.py
@@ -221,27 +265,36 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off from a clean build: every stage to GDS, the command, then our own target scripts
-FINAL_ODB := $(RESULTS)/6_final.odb
-FINAL_V   := $(RESULTS)/6_final.v
+#
+# The base level is signed off as release 1.1 was, then the scan-out ECO
+# runs on its final database and the ECO level is signed off. The layout
+# scripts run on both final layouts, and the port drive script on the ECO's
+# (it fails on the base's, whose scan_out buffers stand by the last flops).
+ECO_CONFIG := signoff/ldpc_decoder_eco1.toml
+layout_scripts = \
+	"python3 signoff/scripts/stage_slack.py $(1)" \
+	"python3 signoff/scripts/fanout.py $(RESULTS)/3_place.odb $(1)" \
+	"python3 signoff/scripts/slvt_share.py $(2)" \
+	"python3 signoff/scripts/scan_shift.py $(2)" \
+	"python3 signoff/scripts/clock_spacing.py $(1) $(RESULTS)/4_cts.odb" \
+	"python3 tests/fourstate/netlist.py $(2)"
 SIGNOFF_SCRIPTS := \
-	"python3 signoff/scripts/stage_slack.py $(FINAL_ODB)" \
-	"python3 signoff/scripts/fanout.py $(RESULTS)/3_place.odb $(FINAL_ODB)" \
-	"python3 signoff/scripts/slvt_share.py $(FINAL_V)" \
+	$(call layout_scripts,$(FINAL_ODB),$(FINAL_V)) \
+	$(call layout_scripts,$(ECO_FINAL_ODB),$(ECO_FINAL_V)) \
+	"python3 signoff/scripts/port_drive.py $(ECO_FINAL_ODB)" \
 	"python3 signoff/scripts/latency_param.py" \
 	"python3 signoff/scripts/floorplan_check.py $(RESULTS)/3_place.odb" \
-	"python3 signoff/scripts/scan_shift.py $(FINAL_V)" \
-	"python3 signoff/scripts/clock_spacing.py $(FINAL_ODB) $(RESULTS)/4_cts.odb" \
 	"tests/unit/run.sh" \
-	"tests/fourstate/run.sh" \
-	"python3 tests/fourstate/netlist.py $(FINAL_V)"
+	"tests/fourstate/run.sh"
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. The hand-off
-# views are written before the sign-off run, which compares them with the
+# views are written before the sign-off runs, which compare them with the
 # committed ones ([[rebuilt]]); make views adds their checks.
 SIGNOFF_ARGS ?=
 
-signoff: gds eco views-timing
+signoff: gds eco views-timing eco-scan views-eco1-timing
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || true
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) || true
 	@failed=0; \
 	for command in $(SIGNOFF_SCRIPTS); do \
 	    echo "== $$command"; \
@@ -249,64 +302,92 @@ signoff: gds eco views-timing
 	done; \
 	test $$failed -eq 0
 	@grep -q '"verdict": "PASS"' build/signoff/ldpc_decoder/report.json
+	@grep -q '"verdict": "PASS"' build/signoff/ldpc_decoder_eco1/report.json
 
 # Hand-off views of the final database, and their checks
 #
 # Each Liberty view and each hand-off SDC is written in a session with one
-# corner loaded. The views go to build/views; views/ keeps the small ones,
-# and sign-off compares the two ([[rebuilt]]).
-VIEWS_DIR       := build/views
-VIEWS_CHECK_DIR := build/views_check
+# corner loaded. The base level's views go to build/views and the ECO
+# level's to build/views_eco1, each from its own database; views/ and
+# views/eco1/ keep the small ones, and each level's sign-off compares the
+# two ([[rebuilt]]).
+VIEWS_DIR           := build/views
+VIEWS_CHECK_DIR     := build/views_check
+ECO_VIEWS_DIR       := build/views_eco1
+ECO_VIEWS_CHECK_DIR := build/views_eco1_check
 VIEWS_THREADS   ?= 4
 orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
-VIEWS_ENV = SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" \
-	RCX_RULES="$(call orfs_value,RCX_RULES)" VIEWS_ODB=$(FINAL_ODB) VIEWS_OUT=$(CURDIR)/$(VIEWS_DIR)
+views_env = SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" \
+	RCX_RULES="$(call orfs_value,RCX_RULES)" VIEWS_ODB=$(1) VIEWS_OUT=$(CURDIR)/$(2)
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
-.PHONY: views views-timing views-check views-commit
-
-views: views-timing views-check
-
-# Written again only when the final database is newer than the last write
-VIEWS_STAMP := $(VIEWS_DIR)/.written
-views-timing: $(VIEWS_STAMP)
-
-$(VIEWS_STAMP): $(FINAL_ODB) $(wildcard flow/views/*.tcl) constraints/func.sdc constraints/shift.sdc
-	rm -rf $(VIEWS_DIR)
-	$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/abstract.tcl
-	$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/netlist.tcl
-	$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/spef.tcl
-	set -e; export $(VIEWS_ENV); for corner in SS FF; do \
+# views_write,DATABASE,FOLDER
+define views_write
+	rm -rf $(2)
+	$(call views_env,$(1),$(2)) $(VIEWS_OPENROAD) flow/views/abstract.tcl
+	$(call views_env,$(1),$(2)) $(VIEWS_OPENROAD) flow/views/netlist.tcl
+	$(call views_env,$(1),$(2)) $(VIEWS_OPENROAD) flow/views/spef.tcl
+	set -e; export $(call views_env,$(1),$(2)); for corner in SS FF; do \
 	  tag=$$(echo $$corner | tr A-Z a-z); \
 	  for mode in func shift; do \
-	    VIEWS_SPEF=$(VIEWS_DIR)/ldpc_decoder_$$tag.spef VIEWS_SDC=constraints/$$mode.sdc VIEWS_CORNER=$$corner \
+	    VIEWS_SPEF=$(2)/ldpc_decoder_$$tag.spef VIEWS_SDC=constraints/$$mode.sdc VIEWS_CORNER=$$corner \
 	      $(VIEWS_OPENROAD) flow/views/handoff_sdc.tcl; \
 	  done; \
-	  VIEWS_SPEF=$(VIEWS_DIR)/ldpc_decoder_$$tag.spef VIEWS_HANDOFF=$(VIEWS_DIR)/ldpc_decoder_func_$$tag.sdc \
+	  VIEWS_SPEF=$(2)/ldpc_decoder_$$tag.spef VIEWS_HANDOFF=$(2)/ldpc_decoder_func_$$tag.sdc \
 	    VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) flow/views/timing_model.tcl; \
 	done
-	touch $@
+	touch $(2)/.written
+endef
 
-views-check:
-	rm -rf $(VIEWS_CHECK_DIR)
-	python3 signoff/scripts/check_abstract.py $(VIEWS_DIR)/ldpc_decoder.lef $(FINAL_ODB)
+# views_check,DATABASE,FOLDER,CHECK FOLDER,PIN TABLE
+define views_check
+	rm -rf $(3)
+	python3 signoff/scripts/check_abstract.py $(2)/ldpc_decoder.lef $(1)
 	TECH_LEF="$(call orfs_value,TECH_LEF)" MAKE_TRACKS="$(call orfs_value,MAKE_TRACKS)" \
-	  VIEWS_LEF=$(VIEWS_DIR)/ldpc_decoder.lef VIEWS_OUT=$(VIEWS_CHECK_DIR)/trial_top \
+	  VIEWS_LEF=$(2)/ldpc_decoder.lef VIEWS_OUT=$(3)/trial_top \
 	  $(VIEWS_OPENROAD) flow/views/trial_top.tcl
-	python3 flow/views/pin_table.py $(VIEWS_DIR)/ldpc_decoder.lef doc/integration_pins.rst
-	set -e; export $(VIEWS_ENV); for corner in SS FF; do \
+	mkdir -p $(dir $(4))
+	python3 flow/views/pin_table.py $(2)/ldpc_decoder.lef $(4)
+	set -e; export $(call views_env,$(1),$(2)); for corner in SS FF; do \
 	  tag=$$(echo $$corner | tr A-Z a-z); \
 	  for mode in func shift; do \
-	    VIEWS_NETLIST=$(VIEWS_DIR)/ldpc_decoder.v VIEWS_SPEF=$(VIEWS_DIR)/ldpc_decoder_$$tag.spef \
-	      VIEWS_HANDOFF=$(VIEWS_DIR)/ldpc_decoder_$${mode}_$$tag.sdc VIEWS_CORNER=$$corner \
-	      VIEWS_OUT=$(VIEWS_CHECK_DIR)/trial_$${mode}_$$tag \
+	    VIEWS_NETLIST=$(2)/ldpc_decoder.v VIEWS_SPEF=$(2)/ldpc_decoder_$$tag.spef \
+	      VIEWS_HANDOFF=$(2)/ldpc_decoder_$${mode}_$$tag.sdc VIEWS_CORNER=$$corner \
+	      VIEWS_OUT=$(3)/trial_$${mode}_$$tag \
 	      sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/views/trial_sdc.tcl; \
 	  done; \
-	  python3 flow/views/compare_ports.py --corner $$corner --odb $(FINAL_ODB) \
-	    --spef $(VIEWS_DIR)/ldpc_decoder_$$tag.spef --sdc constraints/func.sdc --netlist $(VIEWS_DIR)/ldpc_decoder.v \
-	    --handoff $(VIEWS_DIR)/ldpc_decoder_func_$$tag.sdc --liberty $(VIEWS_DIR)/ldpc_decoder_$$tag.lib \
-	    --out $(VIEWS_CHECK_DIR)/ports_$$tag --threads $(VIEWS_THREADS); \
+	  python3 flow/views/compare_ports.py --corner $$corner --odb $(1) \
+	    --spef $(2)/ldpc_decoder_$$tag.spef --sdc constraints/func.sdc --netlist $(2)/ldpc_decoder.v \
+	    --handoff $(2)/ldpc_decoder_func_$$tag.sdc --liberty $(2)/ldpc_decoder_$$tag.lib \
+	    --out $(3)/ports_$$tag --threads $(VIEWS_THREADS); \
 	done
+endef
+
+.PHONY: views views-timing views-check views-eco1-timing views-eco1-check views-commit
+
+views: views-timing views-check views-eco1-timing views-eco1-check
+
+# Written again only when the final database is newer than the last write
+VIEWS_INPUTS := $(wildcard flow/views/*.tcl) constraints/func.sdc constraints/shift.sdc
+views-timing: $(VIEWS_DIR)/.written
+
+$(VIEWS_DIR)/.written: $(FINAL_ODB) $(VIEWS_INPUTS)
+	$(call views_write,$(FINAL_ODB),$(VIEWS_DIR))
+
+views-check:
+	$(call views_check,$(FINAL_ODB),$(VIEWS_DIR),$(VIEWS_CHECK_DIR),doc/integration_pins.rst)
+
+# The ECO level keeps 1.1's pins, outline, M7 obstructions and M8, and its
+# pin table must equal the one in the integration note.
+views-eco1-timing: $(ECO_VIEWS_DIR)/.written
+
+$(ECO_VIEWS_DIR)/.written: $(ECO_FINAL_ODB) $(VIEWS_INPUTS)
+	$(call views_write,$(ECO_FINAL_ODB),$(ECO_VIEWS_DIR))
+
+views-eco1-check:
+	$(call views_check,$(ECO_FINAL_ODB),$(ECO_VIEWS_DIR),$(ECO_VIEWS_CHECK_DIR),$(ECO_VIEWS_CHECK_DIR)/integration_pins.rst)
+	cmp $(ECO_VIEWS_CHECK_DIR)/integration_pins.rst doc/integration_pins.rst
+	python3 flow/views/compare_lef.py views/ldpc_decoder.lef $(ECO_VIEWS_DIR)/ldpc_decoder.lef
 
 # The views that are kept in the repository
 VIEWS_KEPT := ldpc_decoder.lef ldpc_decoder.v ldpc_decoder.pg.v ldpc_decoder_ss.lib ldpc_decoder_ff.lib \
@@ -325,11 +406,14 @@ release:
 .PHONY: release-sums
 release-sums:
 	@for f in $(RESULTS)/6_final.gds $(VIEWS_DIR)/ldpc_decoder_ss.spef $(VIEWS_DIR)/ldpc_decoder_ff.spef \
-	    $(addprefix views/,$(VIEWS_KEPT)); do \
+	    $(addprefix views/,$(VIEWS_KEPT)) \
+	    $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS_DIR)/ldpc_decoder_ss.spef $(ECO_VIEWS_DIR)/ldpc_decoder_ff.spef \
+	    $(addprefix views/eco1/,$(VIEWS_KEPT)); do \
 	  test -f $$f || { echo "release-sums: missing $$f" >&2; exit 1; }; \
 	  printf '%s %12s  %s\n' "$$(sha256sum < $$f | cut -d' ' -f1)" "$$(stat -c %s $$f)" "$${f#$(CURDIR)/}"; \
 	done
 
 views-commit:
-	mkdir -p views
+	mkdir -p views views/eco1
 	for view in $(VIEWS_KEPT); do cp $(VIEWS_DIR)/$$view views/$$view; done
+	for view in $(VIEWS_KEPT); do cp $(ECO_VIEWS_DIR)/$$view views/eco1/$$view; done

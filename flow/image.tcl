@@ -20,6 +20,17 @@ if {[info exists ::env(IMAGE_LAYERS)]} {
     gui::set_display_controls "Layers/$layer" visible true
   }
 }
+
+# Nets and instances named by IMAGE_HIGHLIGHT, drawn over the rest
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  select -type Net -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+  select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 1
+}
+
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
-save_image -width $width -area [list 0 0 [ord::dbu_to_microns [[[ord::get_db_block] getBBox] xMax]] $height] $::env(IMAGE_PNG)
+set area [list 0 0 [ord::dbu_to_microns [[[ord::get_db_block] getBBox] xMax]] $height]
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area $::env(IMAGE_AREA)
+}
+save_image -width $width -area $area $::env(IMAGE_PNG)
