@@ -10,9 +10,12 @@ so the revised plan was reviewed in the same way before the RTL changed, and
 R11 to R14 are its findings. R15 to R19 come from the same kind of review
 of the closure and hand-off plan, and R20 to R23 from the review of the
 plan for release 1.1. R24 and R25 were found in the first whole run of
-that plan (run r16). The covering test or run is the one that would
-show the fault if it came back. Bench runs are named by their plusargs
-(``test=...``).
+that plan (run r16). R26 to R29 come from the review of the plan for
+release 1.2, the ``scan_out`` port drive ECO. R29 is the weakness that
+release removes, which the records of r17 and r18 noted, and R26 to R28
+are the faults the review found in its plan. The covering test or run is
+the one that would show the fault if it came back. Bench runs are named by
+their plusargs (``test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +359,80 @@ show the fault if it came back. Bench runs are named by their plusargs
        wires and on a planted input delay), and the trial's figures
        against sign-off's in the release record.
 
+   * - R26
+     - The views of 1.2, kept under the base's names, would make the base
+       level fail ``rebuilt``. The base configuration, kept as it is,
+       compares nine files in ``views/`` with ``build/views/``, and the
+       view scripts name every file after the block. With the ECO's views
+       committed to ``views/``, the base run in ``make release`` compares
+       them with views of the base database. The netlists differ by the
+       pin buffers and repeaters, and both Liberty files differ on the
+       ``scan_out`` arcs (about 201 ps of wire delay at FF on
+       ``scan_out[15]``), so the base ends SIGNOFF FAIL and ``make
+       release`` stops. Writing the ECO's views into ``build/views/``
+       first would have the base compare the ECO with itself and put the
+       ECO's SPEF into the release sums.
+     - High
+     - The base keeps the nine views of 1.1 in ``views/``, written from its
+       own database into its own folder. The ECO level writes its views
+       into a folder of its own and keeps them under ``views/eco1/``, with
+       ``[[rebuilt]]`` entries in its own configuration. Those are the
+       hand-off of 1.2. The release sums list both sets.
+     - The release record of 1.2, with ``rebuilt`` passing at both levels
+       and the base level's GDS and SPEF sums equal to r18's.
+   * - R27
+     - The LEF of 1.2 cannot stay equal to that of 1.1.
+       ``flow/views/abstract.tcl`` blocks M5 to M7 by routed shape (4,951
+       M5 rectangles in the LEF of 1.1). In 1.1 each ``scan_out`` pin has a
+       short M5 stub, because its driver is far away, while seven of the
+       ``scan_in`` pins, wired to a buffer in the nearest core row, run up
+       M5 to about y = 11 um. The ECO's pin buffers and repeaters change
+       those shapes, and the first line of the LEF names its input
+       database.
+     - Medium
+     - A new LEF from the ECO's database, kept with the other views of the
+       ECO. The record shows that its pins, M7 obstructions and M8 equal
+       those of 1.1, and the abstract check and the trial top run on it.
+     - ``make views`` on the ECO level, and the LEF comparison in the
+       release record of 1.2.
+   * - R28
+     - The new locked limits file keeps earlier releases from passing
+       ``lock``, which asks for an equal copy in the project of every file
+       under the lock. Commits ``fcb15cc`` (1.1) and ``026eb8a`` (1.0.1)
+       hold no copy of ``signoff/ldpc_decoder_eco1.limits.toml``, so
+       ``make release`` in a fresh clone of either fails ``lock`` and
+       stops after its sign-off run.
+     - Medium
+     - A rebuild of an earlier release first copies the locked limits into
+       its clone, which adds only the ECO's limits file. The release notes
+       say so.
+     - The rebuild instructions of the release notes (Release notes, LDPC
+       decoder block, Rebuilding an earlier release).
+   * - R29
+     - The ``scan_out`` port buffers (BUFx2) are placed beside the last
+       flop of each chain. ``flow/scan_stitch.tcl`` puts them there,
+       though the comment above its scan-in code says every port has a
+       buffer at its pin. On the final layout of runs r16 to r18,
+       ``scan_out[15]`` has 9.0 kOhm and 42 fF of wire and 726 ps of slew
+       at its pin at SS (671 ps at FF), and 14 of the 16 ``scan_out`` pins
+       have more than 140 ps at SS, where no other output pin has more
+       than 124 ps. Sign-off's worst driver slew is
+       ``scan_out_buffer_1/Y`` at 0.3176 ns against 0.32 ns, and
+       ``scan_out[15]`` is the worst output port in ``func`` at SS
+       (+114.3 ps). Sign-off reads driver pins and passes, but the Liberty
+       views carry those slews into the top, and the integration note
+       asks the top to buffer ``scan_out`` at the pins.
+     - Medium
+     - Release 1.2, an ECO on the final database of 1.1 as its own
+       sign-off level ``ldpc_decoder_eco1``, drives each ``scan_out`` port
+       from a buffer in the core row nearest its pin, with repeaters along
+       the long ``scan_out`` nets. A new project script of ``make
+       signoff`` measures the slew at every output pin at SS and FF in
+       ``func`` and ``shift`` against 150 ps, and the distance from each
+       ``scan_out`` pin to its driver against 20 um.
+     - The port drive script, which must be seen failing on the layout of
+       1.1, and the release record of 1.2. Not yet run.
+
 The layout runs named above for R5 and R7 to R10 were made on the eight-lane
 layouts of runs r03 to r06. Those for R12 to R14 were made on the four-lane
 layout of run r07: no flop over 22 loads on the placed and final layouts,
@@ -381,10 +458,22 @@ commit that holds r17's views and figures, gave the same files and
 figures and ended SIGNOFF PASS with ``lock``, ``rebuilt`` and ``record``
 among its 30 items, which closed R23. Stage slack was 101.9 and 58.4 ps
 on r11's layout and 104.42 and 58.26 ps on r17's and r18's, with the
-update printed and not bounded (310.9 and 310.98 ps, R17).
+update printed and not bounded (310.9 and 310.98 ps, R17). R26 to R29
+stay open until the release record of 1.2 exists.
 
 The review of the revision also worked through the symbol order (every symbol read, updated and written once
 a pass), the windows of four checks (no check hit twice in a cycle), the
 one-cycle read-modify-write at block column boundaries, the stream order, the
 busy interlock with two results waiting, the rate, the latency of half 0 and
 the outline, and found them to hold.
+
+The review of the plan for release 1.2 also checked the following and
+found them to hold. The frozen placement keep does not count physical
+cells, so taking fill out from under the new cells breaks no keep, and
+buffers leave the logic keep intact. On ``scan_out[15]`` (9.0 kOhm,
+42 fF), the pin buffer and two repeaters split the wire into three BUFx2
+segments, which gives about 110 ps at SS. Its FF hold stays near +50 ps
+with the new cells, and its setup in both modes can only gain on the
++114.3 ps of 1.1. Free rows lie 10.8 um from the pins between the
+south-west tile (x = 98.9 um) and the soft-read macro (x = 141.7 um), so
+the 20 um bound fits.

@@ -5,7 +5,7 @@ Release notes, LDPC decoder block
 on ASAP7 at 1.06 GHz, 338.364 x 232.74 um with its ten SRAMs, built from
 the frozen RTL of commit ``5a67387``. Release 1.0 was its first hand-off to
 the controller's team, release 1.0.1 replaced it, and release 1.1 replaces
-1.0.1.
+1.0.1. Release 1.2, an ECO on the layout of 1.1, is in preparation.
 
 Releases
 --------
@@ -26,21 +26,66 @@ Release  Commit                           Release run  Result
 ======== ================================ ============ ===========================================
 
 Release 1.1 is the signed-off release. Release 1.0.1 has the layout of
-1.0, and its hand-off SDCs carry the same lines in a fixed order; it stays
-buildable from its commit. No release is tagged in the repository: a
-clone of it shows no tag.
+1.0, and its hand-off SDCs carry the same lines in a fixed order. Both
+1.0.1 and 1.1 can be built again from their commits, with the locked
+limits copied into the clone first (see Rebuilding an earlier release).
+No release is tagged in the repository, so a clone of it shows no tag.
+
+Release 1.2
+-----------
+
+Release 1.2 is in preparation and not signed off yet. It is an ECO on the
+final database of 1.1 that drives each ``scan_out`` port from a buffer in
+the core row nearest its pin, with repeaters along the long ``scan_out``
+nets. In 1.1 the scan stitch (``flow/scan_stitch.tcl``) places each of
+these port buffers (BUFx2) beside the last flop of its chain, so the wires
+to the pins are long. On the final layout of runs r16 to r18,
+``scan_out[15]`` has 9.0 kOhm and 42 fF of wire and 726 ps of slew at its
+pin at SS (671 ps at FF), and 14 of the 16 ``scan_out`` pins have more
+than 140 ps at SS, where no other output pin has more than 124 ps.
+Sign-off reads the driver pins and passes, but the Liberty views carry
+those slews into the top, and the integration note asks the top to buffer
+``scan_out`` at the pins.
+
+The ECO is signed off as a level of its own, ``ldpc_decoder_eco1``
+(``signoff/ldpc_decoder_eco1.toml``, which includes the locked
+``signoff/ldpc_decoder_eco1.limits.toml``). A new project script of
+``make signoff`` bounds the slew at every output pin to 150 ps at SS and
+FF in ``func`` and ``shift``, and the distance from each ``scan_out`` pin
+to its driver to 20 um. The hand-off views of 1.2 will be under
+``views/eco1/``, written from the ECO's database, while ``views/`` keeps
+the nine views of 1.1. The LEF is new as well, because the abstract
+follows the routed M5 to M7 shapes near the pins. The base level
+``ldpc_decoder`` stays as in 1.1, and the release record of 1.2 will give
+the sums of both sets of views (review rows R26 to R29).
 
 Release 1.1
 -----------
 
 Release 1.1 keeps the frozen RTL, outline, macro tiles and constraints of
-1.0 and changes the layout from the clock tree on: one clock rule for
-every route (the layer's own spacing on M1 and M2, double from M3 up),
-never lowered, with a check of the project's own that no signal wire sits
-under it; and a hold ECO of up to two rounds that leaves at least 6 ps
-inside the block at SS, TT and FF. Its first run r17, ``make signoff
-SIGNOFF_ARGS=--record`` from a fresh clone of ``51289ad``, read in
-sign-off:
+1.0 and changes the layout from the clock tree on, in the commits after
+``e5f5eca``. The tree step sets one clock rule for every route (the
+layer's own spacing on M1 and M2, double from M3 up), and the ECO no
+longer lowers it. ``signoff/scripts/clock_spacing.py``, a new project
+script of ``make signoff``, checks that no signal wire sits under the
+rule. The hold ECO runs in up to two rounds with both corners loaded and
+aims at 10 ps, to leave at least 6 ps inside the block at SS, TT and FF.
+Each round is judged on a fresh extraction with one corner loaded, reads
+the port budgets as sign-off does (review row R24), and stops unless its
+session reads SS setup, SS hold and FF hold as the judgement of its input
+does.
+
+Run record "r15: where the hold ECO's margin went" gives the causes found
+on the layout of r14, and run record "r16: the 1.1 flow's first whole
+run" the faults in the ECO's reading of the port budgets that its first
+rounds showed. Round C of r16 and the run r17 gave the same figures and
+the same views byte for byte. The two-copy trial of r16 read -1.4 ps of
+hold at FF, because it timed the copies' port wires as absent (review row
+R25, ``flow/views/trial_spef.tcl``). The corrected trial reads the
+block's own sign-off figures.
+
+Its first run r17, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
+clone of ``51289ad``, read in sign-off:
 
 - Setup +16.55 ps at SS, +130.31 at TT, +177.46 at FF in ``func``; hold
   +15.18, +15.08 and +12.15 ps in ``func`` and ``shift``; ``shift`` setup
@@ -104,6 +149,20 @@ Its figures are r13's, and its GDS and both SPEF files have r13's SHA-256.
 The views written from r14's layout in a third clone equal the kept ones
 byte for byte (run record "r14: the release run of block 1.0.1").
 
+Rebuilding an earlier release
+-----------------------------
+
+The locked limits now hold ``signoff/ldpc_decoder_eco1.limits.toml``, the
+limits of the 1.2 level, and ``lock`` asks for an equal copy in the
+project of every file under the lock. Commits ``fcb15cc`` (1.1) and
+``026eb8a`` (1.0.1) hold no copy of that file. To rebuild either release,
+make a fresh clone at its commit, copy the locked limits into the clone
+first, and run ``make release`` with an empty build folder. The copy adds
+only the limits file of the 1.2 level, which the base configuration does
+not include. Without it, ``lock`` fails and ``make release`` stops after
+its sign-off run. The sums to compare with are those of the release
+records, r14 for 1.0.1 and r18 for 1.1.
+
 Views
 -----
 
@@ -165,7 +224,7 @@ Known limits
   ``flow/views/trial_spef.tcl`` shows the way round (review row R25).
 - The ``scan_out`` port buffers sit by the chains' last flops, so the
   wires to the pins are long (726 ps of slew at ``scan_out[15]`` at SS in
-  run r16).
+  runs r16 to r18). Release 1.2 is to remove this.
 - The SRAMs have only a typical view and no layout. Their timing is derated
   by 10% each way, their power is what Liberty states, and the GDS holds
   them as empty cells.
@@ -185,3 +244,39 @@ Known limits
 - A copy mirrored about the y axis falls 24 nm off the M7 grid when
   abutted, and needs a gap of 0.104 um plus a multiple of 0.192 um to keep
   the reserved tracks in phase.
+
+History
+-------
+
+Runs r08 to r11 led to the layout of release 1.0. Run r08 showed that more room
+between the check store's cells left the route markers unchanged, and that
+half of r07's markers sat on three cells whose input pins are too close
+for the router (``AO221x1``, ``AO221x2``, ``AO222x2``). Run r09 keeps them
+out of synthesis and routed with no marker. The tree step balances the
+``clk`` to ``axi_clk`` crossing and the SRAM clocks on a clock wire model
+fitted to r07's extraction. That left the crossing 13.3 ps apart and every
+SRAM inside its window on the routed layout, so the clock trim has nothing
+to do. Run r10 traced r09's one DRC marker (V7 enclosure) to the supply
+grid's M7 riser ends, which the grid hook now takes past the last M8
+strap. The bench checks the exact decode interval and hands over a
+codeword that converges at the limit, and the stage-slack script covers
+stages 2 and 3 and prints the check store's update.
+
+In r10 the hold ECO stalled on 1,010 M1 and M2 spacing markers that the
+router also reports over the unchanged routed layout. Its marker report
+put every one of them on a clock net with the tree's double-spacing rule,
+at the short pin-access shapes beside the cells' rails, where the first
+route had let them stand. The ECO of 1.0 (run r11) routed with that rule's M1
+and M2 spacing at the layer's own (the rule holds from M3 up), and its
+route ended with no marker after four iterations. It added 313 hold buffers,
+and sign-off hold was +16.6 ps at SS, +11.3 at TT and +4.5 at FF. Release
+1.1 sets that split rule at the tree step for every route instead.
+
+The four-lane RTL is frozen at commit ``5a67387`` (LDPC decoder block
+specification, RTL freeze), and so is the outline. The release runs r13
+and r14 built the layout of runs r10 to r12 again, with the same router
+markers, ECO buffers, slacks, IR drop and sign-off figures. Yosys names
+the result of an inlined function after the RTL's absolute path, so up to
+r12 the netlist views differed from one checkout to the next. The flow
+now cuts that path back to ``rtl/`` at the floorplan (commit ``4622b25``),
+and the views scripts do the same (commit ``c5d48fb``).

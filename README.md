@@ -11,24 +11,14 @@ OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Final layout, run r18 (release 1.1, release run)](runs/img/r18_route.png)
 
-Release 1.1 is the **signed-off** release. Its release run r18, `make
-release` in a fresh clone of commit `fcb15cc` with an empty build folder,
-ended `SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen,
-antenna, levels, faults` with the release bars and an empty pending list,
-in 2 h 39 min. `lock`, `rebuilt` (9 of 9 views equal to views/) and
-`record` (17 of 17) are among the 30, and every project script and every
-check of `make views` passed (run record "r18: the release run of block
-1.1"). It met every figure that 1.1 asks: hold +15.18 ps at SS, +15.08 at
-TT and +12.15 at FF in `func` and `shift` (1.0: +4.5 at FF), setup +16.55
-ps at SS, the two-copy trial of the hand-off SDCs at +15.2 and +12.1 ps of
-hold at SS and FF, one clock rule kept by every route with 0 router
-markers and 0 signal wires under it, and every 1.0 target. Its GDS, both
-SPEF files and the nine kept views have the SHA-256 of 1.1's first run r17
-(run record "r17: release 1.1's first run"), and every sign-off figure
-equals r17's.
-
-Release 1.0.1 (commit `026eb8a`, release run r14) stays in the release
-table and stays buildable from its commit.
+Release 1.1 (commit `fcb15cc`) is the **signed-off** release. Its release
+run r18, `make release` in a fresh clone with an empty build folder, ended
+`SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, antenna,
+levels, faults` in 2 h 39 min, with `lock`, `rebuilt` (9 of 9) and
+`record` (17 of 17) among the 30 (run record "r18: the release run of
+block 1.1"). Release 1.2, an ECO that drives the `scan_out` ports from
+buffers at their pins, is in preparation as its own sign-off level
+`ldpc_decoder_eco1` and is not signed off yet.
 
 | Release | Commit | Release run | Result |
 | --- | --- | --- | --- |
@@ -36,69 +26,13 @@ table and stays buildable from its commit.
 | 1.0.1 | `026eb8a` | r14 | SIGNOFF PASS, 30 items, with `rebuilt` 9 of 9 |
 | 1.1 | `fcb15cc` | r18 | SIGNOFF PASS, 30 items, with `rebuilt` 9 of 9 and `record` 17 of 17; the same files and figures as the first run r17 on `51289ad` |
 
-Release 1.0's clean rebuild, from a fresh clone of `0849436` at a second
-path on another machine, repeated r13 exactly but failed `rebuilt`,
-because `write_sdc` wrote two SRAM derate lines of two SDC views in the
-other order. Release 1.0.1 writes the hand-off SDCs in a fixed order
-(`flow/views/sdc_order.tcl`) and changes nothing else. No release
-carries a tag in the repository.
-
-The commits after `e5f5eca` carry the flow for release 1.1. The tree
-step sets the clock rule once (the layer's own spacing on M1 and M2,
-double from M3 up) and the ECO no longer lowers it. The hold ECO runs in
-up to two rounds with both corners loaded, each judged on a fresh
-extraction with one corner loaded, reads the port budgets as sign-off
-does (review row R24), aims at 10 ps, and stops unless its session reads
-SS setup, SS hold and FF hold as the judgement of its input does.
-`signoff/scripts/clock_spacing.py` joins the project scripts of `make
-signoff`. Run record "r15: where the hold ECO's margin went" gives the
-causes found on r14's layout, and run record "r16: the 1.1 flow's first
-whole run" the faults in the ECO's reading of port budgets that its
-first rounds showed. r16's round C and r17 gave the same figures and the
-same views byte for byte. r16's two-copy trial read -1.4 ps of hold at
-FF: the trial timed the copies' port wires as absent (review row R25,
-`flow/views/trial_spef.tcl`), and the corrected trial reads the block's
-own sign-off figures.
-
-The four-lane RTL is frozen (commit `5a67387`, see the specification's RTL
-freeze section), and so is the outline. r13 and r14 built the layout of
-runs r10 to r12 again, with the same router markers, ECO buffers, slacks,
-IR drop and sign-off figures. Yosys names the result of an inlined
-function after the RTL's absolute path, so up to r12 the netlist views
-differed from one checkout to the next. The flow now cuts that path back
-to `rtl/` at the floorplan (commit `4622b25`) and the views scripts do the
-same (commit `c5d48fb`). For releases 1.0.1 and 1.1 nothing is open. The
-known limits are listed in the release notes: in 1.0 and 1.0.1, FF hold
-+4.5 ps inside the block against the 6 ps that the ECO aims at; in every
-release, the DRC deck on 164 of 816 windows, no LVS deck in the kit,
-typical-only SRAM views with no layout, and long `scan_out` port wires
-(726 ps of slew at `scan_out[15]`'s pin at SS).
-
-In release 1.0 the hold ECO had stalled in r10 on 1,010 M1 and M2
-spacing markers that the router also reports over the unchanged routed
-layout. Its marker report put every one of them on a clock net with the
-tree's double-spacing rule, at the short pin-access shapes beside the
-cells' rails, where the first route had let them stand. 1.0's ECO routed
-with that rule's M1 and M2 spacing at the layer's own (the rule holds from
-M3 up), and its route ended with no marker after four iterations. It
-added 313 hold buffers, and sign-off hold was +16.6 ps at SS, +11.3 at TT
-and +4.5 at FF. Release 1.1 sets that split rule at the tree step for
-every route instead.
-
-Earlier runs: r08 showed that more room between the check store's cells
-left the route markers unchanged, and that half of r07's markers sat on
-three cells whose input pins are too close for the router (`AO221x1`,
-`AO221x2`, `AO222x2`); r09 keeps them out of synthesis and routed with no
-marker. The tree step balances the `clk` to `axi_clk` crossing and the
-SRAM clocks on a clock wire model fitted to r07's extraction, which left
-the crossing 13.3 ps apart and every SRAM inside its window on the routed
-layout, so the clock trim has nothing to do. r10 traced r09's one DRC
-marker (V7 enclosure) to the supply grid's M7 riser ends, which the grid
-hook now takes past the last M8 strap. The bench checks the exact decode
-interval and hands over a codeword that converges at the limit, and the
-stage-slack script covers stages 2 and 3 and prints the check store's
-update. The hand-off views and their checks are in the integration note
-(Integration of the LDPC decoder block).
+Nothing is open for releases 1.0.1 and 1.1. Both can be built again from
+their commits once the locked limits are copied into the clone, as the
+release notes (Release notes, LDPC decoder block) describe in "Rebuilding
+an earlier release". The release notes also give the history of each
+release and the known limits, among them the long `scan_out` port wires
+that 1.2 is to remove. The hand-off views and their checks are in the
+integration note (Integration of the LDPC decoder block).
 
 ## Targets
 
@@ -150,26 +84,35 @@ The test command is
 
     make ci
 
-It runs the model's self-checks, `signoff run --only lock,design,bench,mutants,coverage`,
-the unit benches, the four-state reset run, the order check of the kept
-SDC views and a check of the two-copy trial's port wires on a small SPEF
-(`make test-views`), the flow through global
-placement with its stop conditions, the floorplan and scan check, and
-`signoff run --early` on the placed database. Other targets: `make test`
-(the simulation part alone), `make synth`, `make place`, `make cts`,
-`make route`, `make final`, `make gds`, `make eco-clock` (the clock trim
-on the routed database), `make eco` (the clock trim and then the hold ECO,
-the last change to the layout), `make signoff` (every stage to GDS, both
-ECOs, the hand-off views, the whole `signoff` run, which compares those
-views with views/, and our own target scripts, outside CI;
-`SIGNOFF_ARGS=--record` renews the recorded figures), `make views` (the
-hand-off views of the final database and their checks), `make
-views-commit` (copies the small views into views/), `make release`
-(`make signoff` with the release bars on its sign-off run, then `make
-views` and `make release-sums`, the sizes and SHA-256 of the GDS, SPEF
-files and kept views) and `make vectors`
-(regenerates tests/cases from the model). Every stage runs on 12 threads.
-Builds go to build/, which is never committed.
+It runs the model's self-checks, `signoff run --only lock,design,bench,mutants,coverage`
+on the base level and `--only lock` on the ECO level, the unit benches,
+the four-state reset run, the checks of the views' tools (`make
+test-views`: the order of the kept SDC views, the two-copy trial's port
+wires on a small SPEF, and the LEF comparison on planted changes), the
+flow through global placement with its stop conditions, the floorplan and
+scan check, and `signoff run --early` at both levels on the placed
+database. CI runs no ECO.
+
+The block has two sign-off levels. `ldpc_decoder`
+(`signoff/ldpc_decoder.toml`) is the flow's layout, release 1.1, with its
+views in views/. `ldpc_decoder_eco1` (`signoff/ldpc_decoder_eco1.toml`)
+is that layout after the scan-out port drive ECO, with its views in
+views/eco1/, and it is the hand-off of release 1.2.
+
+| Target | What it does |
+| --- | --- |
+| `make test` | The simulation part of `make ci` alone |
+| `make synth`, `place`, `cts`, `route`, `final`, `gds` | The flow's stages, each from the database before it |
+| `make eco-clock`, `make eco` | The clock trim, then the hold ECO on the routed database, the last change to the base layout |
+| `make eco-scan` | The scan-out port drive ECO on the base's final database, with its own judgement, final report and GDS (flow variant `eco1`) |
+| `make signoff` | Every stage, both ECOs, both sets of views, `signoff run` at both levels (each compares its views with the committed ones) and the project scripts on both final layouts; `SIGNOFF_ARGS=--record` renews the recorded figures |
+| `make views` | The hand-off views of both levels and their checks |
+| `make views-commit` | Copies the small views into views/ and views/eco1/ |
+| `make release` | `make signoff` with the release bars, then `make views` and `make release-sums` (sizes and SHA-256 of both GDS files, the SPEF files and the kept views) |
+| `make vectors` | Regenerates tests/cases from the model |
+
+Every stage runs on 12 threads (`NUM_CORES`). Builds go to build/, which
+is never committed.
 
 | Folder | Contents |
 | --- | --- |
@@ -181,5 +124,5 @@ Builds go to build/, which is never committed.
 | flow/ | Flow settings and hooks: floorplan, power grid, pins, scan |
 | signoff/ | Sign-off configuration, locked limits, pending items, target scripts |
 | doc/ | Specification, interface, design review, verification plan, integration note, release notes |
-| views/ | Hand-off views of the signed-off layout (generated by `make views`) |
+| views/ | Hand-off views of the base level, release 1.1, and under views/eco1/ of the ECO level, release 1.2 (generated by `make views`) |
 | runs/ | Run table and run records |
