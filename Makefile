@@ -168,11 +168,12 @@ eco: $(ECO2)
 # Its own flow variant, so that the base's results stay as they are. The
 # ECO writes 6_1_fill_scan.odb of the variant, judged on a fresh extraction
 # at each corner alone, and the variant's final report, netlist and GDS are
-# made from it. The spacing is derived in the flow's documentation
-# (Implementation flow, Scan-out port drive ECO): at 100 um the first trial
-# left 145.4 ps at a repeater's input at SS, and 80 um keeps the Elmore
-# estimate on the worst rerouted wire at 127 ps, under the 150 ps bound.
-ECO_SCAN_SPACING ?= 80
+# made from it. ECO_SCAN_SPACING bounds the distance between neighbours on
+# a scan_out net, derived in the flow's documentation (Implementation flow,
+# Scan-out port drive ECO): 70 um keeps the Elmore estimate of a BUFx2
+# segment at SS under 130 ps with the worst wire of the trials, where
+# 95.6 um between two repeaters read 154.5 ps against the 150 ps bound.
+ECO_SCAN_SPACING ?= 70
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco1
 ECO_RESULTS := $(WORK_HOME)/results/asap7/ldpc_decoder/eco1
 ECO_LOGS    := $(WORK_HOME)/logs/asap7/ldpc_decoder/eco1

@@ -1,9 +1,10 @@
 # Scan-out port drive ECO on the signed-off database: ECO_IN in, ECO_OUT out
 #
-# Each scan_out net gets a BUFx2 in the core row nearest its pin, and a
-# BUFx2 repeater at every ECO_SCAN_SPACING um of its existing route from
-# the last flop's buffer, in equal segments. Only fill under a new cell
-# comes out, and every start cell is locked around legalization. The
+# Each scan_out net gets a BUFx2 in the core row nearest its pin, and BUFx2
+# repeaters along its existing route from the last flop's buffer, in equal
+# parts, so that no two neighbours on the net (driver, repeaters, pin
+# buffer) lie more than ECO_SCAN_SPACING um apart. Only fill under a new
+# cell comes out, and every start cell is locked around legalization. The
 # changed nets are routed incrementally, keeping the clock rule that the
 # tree step set, and fill goes back in after the route.
 
@@ -205,24 +206,24 @@ foreach y [dict keys $fill] {
   dict set fill $y [lsort -integer -index 0 [dict get $fill $y]]
 }
 
-# A new buffer on the free sites nearest a point
+# Free sites nearest a point
 #
-# Free sites are runs of abutting fill cells. The cell goes on the site
-# grid of its row, and only the fill that it covers is removed.
-set removed_fill 0
-proc place_buffer {name x y} {
+# Free sites are runs of abutting fill cells in FILL, a copy of the fill
+# table, so that a plan can be tried before it is kept. A cell goes on the
+# site grid of its row, and only the fill that it covers is taken out.
+proc find_site {fill x y} {
   set site [[[lindex [$::block getRows] 0] getSite] getWidth]
   set x [expr {max([$::core xMin], min([$::core xMax] - $::buffer_width, $x - $::buffer_width / 2))}]
   set y [expr {max([$::core yMin], min([$::core yMax] - $::buffer_height, $y - $::buffer_height / 2))}]
   set best ""
-  foreach row_y [dict keys $::fill] {
+  foreach row_y [dict keys $fill] {
     set dy [expr {abs($row_y - $y)}]
     if {$dy > 40 * $::microns} {
       continue
     }
     set run_start ""
     set run_end ""
-    foreach cell [concat [dict get $::fill $row_y] {{-1 -1 {}}}] {
+    foreach cell [concat [dict get $fill $row_y] {{-1 -1 {}}}] {
       lassign $cell cell_start cell_end
       if {$run_end ne "" && $cell_start == $run_end} {
         set run_end $cell_end
@@ -241,22 +242,59 @@ proc place_buffer {name x y} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 964 "no free sites within 40 um of ([um $x], [um $y]) for $name"
+    utl::error FLW 964 "no free sites within 40 um of ([um $x], [um $y])"
   }
-  lassign $best cost left row_y
+  return [lrange $best 1 2]
+}
 
+# The fill under a site, and the table without it
+proc take_site {fill left row_y} {
   set kept {}
-  foreach cell [dict get $::fill $row_y] {
+  set covered {}
+  foreach cell [dict get $fill $row_y] {
     lassign $cell cell_start cell_end inst
     if {$cell_end > $left && $cell_start < $left + $::buffer_width} {
-      odb::dbInst_destroy $inst
-      incr ::removed_fill
+      lappend covered $inst
     } else {
       lappend kept $cell
     }
   }
-  dict set ::fill $row_y $kept
+  dict set fill $row_y $kept
+  return [list $fill $covered]
+}
 
+# Sites for the repeaters and pin buffer of a route cut into SEGMENTS parts,
+# and the largest distance between neighbours from the driver's pin on
+proc plan_sites {polyline length segments driver_x driver_y} {
+  set points {}
+  for {set i 1} {$i < $segments} {incr i} {
+    lappend points [point_along $polyline [expr {$length * $i / $segments}]]
+  }
+  lappend points [lindex $polyline end]
+  set fill $::fill
+  set sites {}
+  set widest 0
+  lassign [list $driver_x $driver_y] last_x last_y
+  foreach point $points {
+    set site [find_site $fill {*}$point]
+    set fill [lindex [take_site $fill {*}$site] 0]
+    lappend sites $site
+    lassign $site left row_y
+    set x [expr {$left + $::buffer_width / 2}]
+    set y [expr {$row_y + $::buffer_height / 2}]
+    set widest [expr {max($widest, abs($x - $last_x) + abs($y - $last_y))}]
+    lassign [list $x $y] last_x last_y
+  }
+  return [list $sites $widest]
+}
+
+set removed_fill 0
+proc place_buffer {name left row_y} {
+  lassign [take_site $::fill $left $row_y] ::fill covered
+  foreach inst $covered {
+    odb::dbInst_destroy $inst
+    incr ::removed_fill
+  }
   set inst [odb::dbInst_create $::block $::buffer_master $name]
   $inst setOrient [dict get $::rows $row_y]
   $inst setLocation $left $row_y
@@ -287,29 +325,38 @@ for {set chain 0} {$chain < 16} {incr chain} {
                   [list [$driver_box xMin] [$driver_box yMin] [$driver_box xMax] [$driver_box yMax]] \
                   [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]]
   set length [polyline_length $polyline]
-  set segments [expr {max(1, int(ceil(double($length) / $spacing)))}]
 
-  # Points of the repeaters, then the pin buffer's
-  set points {}
-  for {set i 1} {$i < $segments} {incr i} {
-    lappend points [point_along $polyline [expr {$length * $i / $segments}]]
+  # Equal parts of the route, one more until the sites keep every
+  # neighbour within the spacing. A site can lie well off its point where
+  # macros leave no row by the route (95.6 um between two repeaters of
+  # scan_out[8] along the south edge in an 80 um cut).
+  lassign [list [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}] \
+            [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]] driver_x driver_y
+  set segments [expr {max(1, int(ceil(double($length) / $spacing)))}]
+  while {1} {
+    lassign [plan_sites $polyline $length $segments $driver_x $driver_y] sites widest
+    if {$widest <= $spacing} {
+      break
+    }
+    incr segments
+    if {$segments > 16} {
+      utl::error FLW 970 "scan_out\[$chain\]: no plan keeps its buffers within [um $spacing] um of each other"
+    }
   }
-  lassign [lindex $polyline end] pin_x pin_y
-  lappend points [list $pin_x $pin_y]
 
   set cells {}
-  foreach point $points {
+  foreach site $sites {
     set index [llength $cells]
-    set name [expr {$index == [llength $points] - 1 ? "scan_out_pin_buffer_$chain" : "scan_out_repeater_${chain}_$index"}]
-    lappend cells [place_buffer $name {*}$point]
+    set name [expr {$index == [llength $sites] - 1 ? "scan_out_pin_buffer_$chain" : "scan_out_repeater_${chain}_$index"}]
+    lappend cells [place_buffer $name {*}$site]
   }
   set located {}
   foreach cell $cells {
     lassign [$cell getLocation] x y
     lappend located "[$cell getName] ([um $x], [um $y])"
   }
-  utl::info FLW 966 [format "scan_out\[%d\]: %s um of route from %s, %d segments: %s" \
-    $chain [um $length] [[$driver getInst] getName] $segments [join $located ", "]]
+  utl::info FLW 966 [format "scan_out\[%d\]: %s um of route from %s, %d segments, %s um at most between neighbours: %s" \
+    $chain [um $length] [[$driver getInst] getName] $segments [um $widest] [join $located ", "]]
 
   # The port keeps its net, and the driver gets the first segment
   odb::dbWire_destroy [$port_net getWire]

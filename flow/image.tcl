@@ -21,8 +21,9 @@ if {[info exists ::env(IMAGE_LAYERS)]} {
   }
 }
 
-# Nets and instances named by IMAGE_HIGHLIGHT, drawn over the rest
+# Nets and instances named by IMAGE_HIGHLIGHT, drawn alone over the cells
 if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  gui::set_display_controls "Nets/*" visible false
   select -type Net -name $::env(IMAGE_HIGHLIGHT) -highlight 0
   select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 1
 }
