@@ -430,8 +430,9 @@ their plusargs (``test=...``).
        signoff`` measures the slew at every output pin at SS and FF in
        ``func`` and ``shift`` against 150 ps, and the distance from each
        ``scan_out`` pin to its driver against 20 um.
-     - The port drive script, which must be seen failing on the layout of
-       1.1, and the release record of 1.2. Not yet run.
+     - The port drive script, which fails on the layout of 1.1 and passes
+       on trial C of run r19, and the release record of 1.2, which is
+       still to come.
 
 The layout runs named above for R5 and R7 to R10 were made on the eight-lane
 layouts of runs r03 to r06. Those for R12 to R14 were made on the four-lane
@@ -470,10 +471,14 @@ the outline, and found them to hold.
 The review of the plan for release 1.2 also checked the following and
 found them to hold. The frozen placement keep does not count physical
 cells, so taking fill out from under the new cells breaks no keep, and
-buffers leave the logic keep intact. On ``scan_out[15]`` (9.0 kOhm,
-42 fF), the pin buffer and two repeaters split the wire into three BUFx2
-segments, which gives about 110 ps at SS. Its FF hold stays near +50 ps
-with the new cells, and its setup in both modes can only gain on the
-+114.3 ps of 1.1. Free rows lie 10.8 um from the pins between the
-south-west tile (x = 98.9 um) and the soft-read macro (x = 141.7 um), so
-the 20 um bound fits.
+buffers leave the logic keep intact (``frozen`` passed 7 of 7 in run r19).
+Free rows lie 10.8 um from the pins between the south-west tile (x = 98.9
+um) and the soft-read macro (x = 141.7 um), so the 20 um bound fits (11.0
+to 12.6 um in r19). Two further findings of that review did not hold in
+the trials of run r19. On ``scan_out[15]`` (9.0 kOhm, 42 fF) a pin buffer
+and two repeaters were taken to give about 110 ps at SS, but sites off
+the route under the macros made segments of up to 95.6 um, which read
+154.5 ps, and the ECO now keeps neighbours within 70 um (five segments on
+``scan_out[15]``). Its setup in ``func`` at SS was taken as only gaining
+on +114.3 ps, but it fell to +85.6 ps, because the buffers take longer
+than the wire they replace. Its hold rose from +288.3 to +315.4 ps.

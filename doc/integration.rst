@@ -16,12 +16,24 @@ the release run of block 1.1"). The layout figures below come from r17
 and r18, which built the same GDS and SPEF files. Release 1.0.1's views,
 signed off by its release run r14, are those of commit ``026eb8a``.
 
+Release 1.2 is the same block after an ECO that drives each ``scan_out``
+port from a buffer at its pin (below, Scan). It is its own sign-off level,
+``ldpc_decoder_eco1``, and its views, under ``views/eco1/`` with the same
+file names, are the hand-off of 1.2. They are written by 1.2's record run
+and are not in the repository yet. The 1.2 figures below come from trial
+C of run r19, the ECO on r18's database (run record "r19: scan-out port
+drive ECO trials on release 1.1's database"), and 1.2 is not signed off.
+
 Views
 -----
 
-``make views`` writes every view from the final database into
-``build/views``, and the small ones are kept under ``views/`` so that each
-sign-off run checks that a rebuild gives the same files.
+``make views`` writes every view of each level from that level's final
+database, the base's into ``build/views`` and the ECO level's into
+``build/views_eco1``. The small ones are kept under ``views/`` and
+``views/eco1/``, so that each level's sign-off run checks that a rebuild
+gives the same files. The ECO level's LEF must keep release 1.1's pins,
+M7 obstructions and M8 (``flow/views/compare_lef.py``); its M5 and M6
+obstructions follow the new wires near the south edge.
 
 =================================== ===========================================================
 View                                Made by
@@ -184,6 +196,28 @@ flop. ``scan_en`` is static during shift and capture, and the reset
 synchronizers are not in any chain. Shift mode holds ``scan_en`` at 1 and
 both resets high.
 
+In release 1.1 each ``scan_out`` port buffer sits by the last flop of its
+chain, 104 to 319 um from its pin. Release 1.2 adds a BUFx2 in the first
+core row above each pin and BUFx2 repeaters along the way, no two of them
+more than 70 um apart (``flow/eco_scan_out.tcl``), so every ``scan_out``
+port is driven from 11.0 to 12.6 um away. On trial C of run r19:
+
+=====================================  ===================  ===================
+Figure                                 Release 1.1 (r18)    Release 1.2 (r19 C)
+=====================================  ===================  ===================
+``scan_out`` pin slew, SS              124.0 to 726.4 ps    36.1 to 46.2 ps
+``scan_out`` pin slew, FF              88.9 to 671.4 ps     18.1 to 23.3 ps
+Worst output pin slew, SS              726.4 ps             123.0 ps (``dec_data[21]``)
+``scan_out[15]`` setup, ``func``, SS   +114.3 ps            +85.6 ps
+``scan_out[15]`` hold, ``func``, SS    +288.3 ps            +315.4 ps
+Buffers on the ``scan_out`` nets       16                   69
+=====================================  ===================  ===================
+
+The top needs no buffer of its own at the ``scan_out`` pins of 1.2. Note
+that a rebuild of the flow from synthesis still places the ``scan_out``
+buffers by the last flops, as in 1.1, and only the ECO moves the drive to
+the pins.
+
 Checks of the views
 -------------------
 
@@ -239,15 +273,13 @@ Known limits
   run r07, 200.9 ps less on ``scan_out[15]`` at FF in run r16).
   ``flow/views/trial_spef.tcl`` writes the port nets again on the top's
   nets, with the top port as each net's node; a flat top needs the same.
-- Each ``scan_out`` port buffer sits by the last flop of its chain, not by
-  the pin, so the wires to the pins are long: on the final layout of runs
-  r16, r17 and r18 (the same extraction, but for its date line),
-  ``scan_out[15]`` had 9.0 kOhm and 42 fF of wire and a slew of
-  726 ps at the pin at SS (666 ps at FF), and 14 of the 16 ``scan_out``
-  pins had more than 140 ps at SS, where no other output pin had more than
-  124 ps. Sign-off's worst driver slew is on one of them,
-  ``scan_out_buffer_1/Y`` at 0.3176 ns against 0.32 ns. Scan shift runs
-  at 5 ns, and the top should buffer ``scan_out`` right at the pins.
+- In release 1.1 each ``scan_out`` port buffer sits by the last flop of
+  its chain, so the wires to the pins are long: on the final layout of
+  runs r16, r17 and r18, ``scan_out[15]`` had 9.0 kOhm and 42 fF of wire
+  and 726 ps of slew at the pin at SS (671 ps at FF), and sign-off's worst
+  driver slew is on one of them, ``scan_out_buffer_1/Y`` at 0.3176 ns
+  against 0.32 ns. A top that takes 1.1's views should buffer
+  ``scan_out`` right at the pins. Release 1.2 removes this (Scan, above).
 - ``ldpc_decoder.pg.v`` keeps the decap, tap and filler cells, since the
   decaps hold devices in the GDS.
 - The SRAMs have only a typical view and no layout. Their timing is derated

@@ -12,19 +12,31 @@ OpenROAD-flow-scripts and our own Tcl hooks.
 ![Final layout, run r18 (release 1.1, release run)](runs/img/r18_route.png)
 
 Release 1.1 (commit `fcb15cc`) is the **signed-off** release. Its release
-run r18, `make release` in a fresh clone with an empty build folder, ended
-`SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, antenna,
-levels, faults` in 2 h 39 min, with `lock`, `rebuilt` (9 of 9) and
-`record` (17 of 17) among the 30 (run record "r18: the release run of
-block 1.1"). Release 1.2, an ECO that drives the `scan_out` ports from
-buffers at their pins, is in preparation as its own sign-off level
-`ldpc_decoder_eco1` and is not signed off yet.
+run r18, `make release` in a fresh clone with an empty build folder,
+ended `SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen,
+antenna, levels, faults` in 2 h 39 min, with `lock`, `rebuilt` (9 of 9)
+and `record` (17 of 17) among the 30 (run record "r18: the release run of
+block 1.1").
+
+Release 1.2 is **open**. It drives each `scan_out` port from a buffer at
+its pin, by an ECO on 1.1's final database, as its own sign-off level
+`ldpc_decoder_eco1`. On r18's database (run record "r19: scan-out port
+drive ECO trials on release 1.1's database", trial C) the ECO added 53
+buffers, routed with 0 markers, and took the `scan_out` pins from up to
+726 ps to at most 46.2 ps of slew at SS. Every check of the ECO level
+passed there but `rebuilt` and `record`, which need the level's views
+under views/eco1/ and its recorded figures, and `goals`, whose bound on
+rerouted nets has since been raised from 69 to 79 (71 measured). The
+port drive script, the views' checks and the layout scripts passed. Its
+two whole runs, `make signoff SIGNOFF_ARGS=--record` from a fresh clone
+and then `make release`, have not been run.
 
 | Release | Commit | Release run | Result |
 | --- | --- | --- | --- |
 | 1.0 | `71a87ad` (record in `0849436`) | r13 | SIGNOFF PASS in r13. A clean rebuild of `0849436` at a second path failed `rebuilt` on the line order of two SDC views |
 | 1.0.1 | `026eb8a` | r14 | SIGNOFF PASS, 30 items, with `rebuilt` 9 of 9 |
 | 1.1 | `fcb15cc` | r18 | SIGNOFF PASS, 30 items, with `rebuilt` 9 of 9 and `record` 17 of 17; the same files and figures as the first run r17 on `51289ad` |
+| 1.2 | not yet | not yet | open: trial on r18's database in r19; record run and release run to come |
 
 Nothing is open for releases 1.0.1 and 1.1. Both can be built again from
 their commits once the locked limits are copied into the clone, as the
@@ -62,11 +74,14 @@ integration note (Integration of the LDPC decoder block).
 | Four-state reset | no unknown control output | pass (RTL and final netlist) | four-state runs, run r18 |
 | RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage, run r18 |
 | Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff` mutants, run r18 |
+| Output pin slew, SS and FF, `func` and `shift`, release 1.2 | 150 ps | 726.4 ps at `scan_out[15]` in 1.1, fails; 123.0 ps (`dec_data[21]`) on r19 trial C, not signed off | port drive script, runs r18 and r19 |
+| `scan_out` pin to its driver, release 1.2 | 20 um | 318.9 um in 1.1, fails; 12.6 um on r19 trial C, not signed off | port drive script, runs r18 and r19 |
 | SIGNOFF PASS with `lock`, `rebuilt`, `record`; `make release` within 6 h | release 1.1 | SIGNOFF PASS, 30 items, `rebuilt` 9 of 9, `record` 17 of 17; 2 h 39 min | `make release`, run r18 |
 
 Figures come from run r18 (run record "r18: the release run of block
 1.1"): `make release` in a fresh clone of commit `fcb15cc` with an empty
-build folder. The macro clock offsets come from the clock report on the
+build folder, except the two rows of release 1.2, which also give trial C
+of run r19 on r18's database. The macro clock offsets come from the clock report on the
 final layout of r17, the first run of 1.1 (run record "r17: release 1.1's
 first run"), whose GDS and SPEF files have the same SHA-256 as r18's; it
 was not run again on r18's database. Release 1.0 and 1.0.1's figures are in
