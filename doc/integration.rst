@@ -19,10 +19,11 @@ signed off by its release run r14, are those of commit ``026eb8a``.
 Release 1.2 is the same block after an ECO that drives each ``scan_out``
 port from a buffer at its pin (below, Scan). It is its own sign-off level,
 ``ldpc_decoder_eco1``, and its views, under ``views/eco1/`` with the same
-file names, are the hand-off of 1.2. They are written by 1.2's record run
-and are not in the repository yet. The 1.2 figures below come from trial
-C of run r19, the ECO on r18's database (run record "r19: scan-out port
-drive ECO trials on release 1.1's database"), and 1.2 is not signed off.
+file names, are the hand-off of 1.2. They now hold the views of trial C of
+run r19, the ECO on r18's database (run record "r19: scan-out port drive
+ECO trials on release 1.1's database"), which 1.2's record run will
+compare with its own. The 1.2 figures below come from that trial, and 1.2
+is not signed off.
 
 Views
 -----
@@ -252,6 +253,15 @@ to fail once on a bad input:
   final layout of runs r17 and r18 the largest difference was 4.6 ps at SS
   (``s_axi_awready`` setup) and 3.4 ps at FF (``sr_data[45]`` setup); r11
   gave 4.6 ps (``s_axi_rdata[13]`` setup) and 3.4 ps.
+- ``flow/views/compare_lef.py`` compares the ECO level's LEF with release
+  1.1's: the header, every pin shape and the M7 and M8 obstructions must
+  be equal, and the M1 to M6 obstructions are only counted. It fails on a
+  moved pin, a removed pin, a removed or changed M7 or M8 obstruction and
+  a malformed line (``tests/views/test_compare_lef.py``). On trial C of
+  run r19 the pins, M7 and M8 were equal and M5 went from 4,951 to 4,966
+  rectangles, and every other check passed on the ECO level's views: the
+  SDC trials at +16.6 / +16.6 ps at SS and +177.5 / +11.9 ps at FF in
+  ``func``, the port comparison within 4.6 ps at SS and 3.2 ps at FF.
 - On the views of runs r17 and r18 every check passed, the SDC trials with worst
   setup and hold slack of +16.6 and +15.2 ps at SS and +177.5 and +12.1 ps
   at FF in ``func`` (``shift``: +488.3 / +15.2 and +670.9 / +12.1 ps), the

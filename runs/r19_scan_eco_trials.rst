@@ -25,8 +25,9 @@ copy of the results of r18, release 1.1's release run, so its base
 database is 1.1's final database as signed off. The ECO stage ran in a
 build folder of its own for each trial, and nothing of the base's results
 was written. It is not one of release 1.2's two whole runs: no fresh
-clone, no base rebuild, no ``--record``, and no views under views/eco1/,
-so ``rebuilt`` and ``record`` cannot pass at the ECO level yet.
+clone, no base rebuild, no ``--record``, and no views under views/eco1/
+while it ran,
+so ``rebuilt`` and ``record`` could not pass at the ECO level.
 
 Port drive on release 1.1
 -------------------------
@@ -140,9 +141,13 @@ plan's 69 and two check-store nets
 (``u_check_store/gen_row[1].u_check_row/_00145_`` and ``_03878_``) that
 the router took up while it cleared the 170 markers of its first
 iteration. The goal was the plan's 69 alone; it now allows 10 such
-neighbours (79), and ``signoff run --only frozen,goals`` on the same
-database passes ``cells_added`` 53 (at most 53) and ``nets_rerouted`` 71
-(at most 79). ``rebuilt`` and ``record`` wait for release 1.2's record
+neighbours (79). A second whole sign-off run of the level on the same
+database with that bound (25 min) ended::
+
+    SIGNOFF FAIL ldpc_decoder_eco1 (not signed off): 29 passed; failed: rebuilt, record; not applicable: antenna, levels, faults
+
+with ``goals`` 8 of 8 (``cells_added`` 53 of at most 53,
+``nets_rerouted`` 71 of at most 79) and the same figures. ``rebuilt`` and ``record`` wait for release 1.2's record
 run, which writes views/eco1/ and the level's rows of runs/signoff.csv.
 Sign-off's worst driver slew is no longer on a ``scan_out`` net
 (``gen_lane[2].u_lane/u_clock_gate_write1/u_cell/ENA``, 0.287 ns at SS).
@@ -171,6 +176,31 @@ The project scripts on trial C's final layout all passed: stage slack
 16 chains of 580 to 581 flops shifting, the clock rule with no signal wire
 under it (closest 0.037, 0.050, 0.050 and 0.082 um on M3 to M6), and the
 four-state run of the final netlist.
+
+Views and sums
+--------------
+
+Trial C's views of the ECO level were copied into views/eco1/ (``make
+views-commit``), so that release 1.2's record run, which builds the same
+base database and runs the ECO on the same 12 threads, compares its own
+views with them in ``rebuilt``. They are trial C's, not yet a whole run's.
+The base level's views, written again from r18's database by the new
+views recipe of the Makefile, equal views/ byte for byte, and both SPEF
+files have r18's SHA-256. ``make release-sums`` after the copy, the ECO
+level's part::
+
+    caa742a8662688fb3d6fff279033f666b182029f580ac56664d7a8c95573a681    107491816  build/flow/results/asap7/ldpc_decoder/eco1/6_final.gds
+    984a89d5f8cb7e90af7b4fb8897327094487192e6a9ee64baf827b24dc7e812b    100516245  build/views_eco1/ldpc_decoder_ss.spef
+    4f64a6184db38a1ec012e6ca05d6a78276421e48218f10cf3db3a27ffc4d5c65    100516245  build/views_eco1/ldpc_decoder_ff.spef
+    fd1cbc777423f998ecbadb4d77c7e48ca8ab4e2b929c467069d3b4c2fb9a0a0a       310530  views/eco1/ldpc_decoder.lef
+    fea79e6c4d3932952de71ad31ca84fd360ef1b41e216f8ed9396ef6efd51848a     15806999  views/eco1/ldpc_decoder.v
+    ec03e872d47db0dcf77d75cd7416eeefc8c9a98c10e1f212f93b4e1c39d1b2e6     29171522  views/eco1/ldpc_decoder.pg.v
+    b6c7abbd229260c16faafb173d18da1dae0b1e5f7828cc74a920f013cc075803       309753  views/eco1/ldpc_decoder_ss.lib
+    8e4c049292cb3fcaaa389429e1964eba5831eea60a71cfa0fb9367ca9b0820c2       308968  views/eco1/ldpc_decoder_ff.lib
+    bae495a0818d2f7ac5232fcddb62b2fcb9ed7774d5336fa2c283fac46fae660c        88276  views/eco1/ldpc_decoder_func_ss.sdc
+    a86b5c9a04881867cbde3e533f0df5a81af0cbbbc57d789a99c2522c8fcbab36        88325  views/eco1/ldpc_decoder_func_ff.sdc
+    364af12a62b773acd4f84677c101d692d811d44f5ee95272bf890a96f47a1724        88554  views/eco1/ldpc_decoder_shift_ss.sdc
+    a1ef7b05995a46af976140a7ed59779eafb11bf9a8c256e5f0e26f845f8b26bb        88554  views/eco1/ldpc_decoder_shift_ff.sdc
 
 Against release 1.1
 -------------------
@@ -209,13 +239,10 @@ Not done or not checked
 -----------------------
 
 - The base level was not rebuilt or signed off again: trial C's base is
-  r18's database itself, so its sums are r18's by construction.
-  ``make release-sums`` was not run.
-- ``rebuilt`` and ``record`` at the ECO level cannot pass until the record
-  run commits views/eco1/ and the level's rows.
-- Trial C's sign-off ran with the earlier ``nets_rerouted`` bound, so its
-  full run failed ``goals``; only ``frozen`` and ``goals`` were run again
-  with the bound of 79.
+  r18's database itself, so its GDS sum is r18's by construction.
+- ``rebuilt`` and ``record`` at the ECO level did not pass: views/eco1/
+  held nothing during trial C's sign-off run, and the level's rows of
+  runs/signoff.csv come with the record run.
 - Trial A ran on 8 threads and trial B was stopped after its port drive
   failure, so neither gave views or figures for release 1.2.
 - The ECO's global route is not timing driven (GRT-0300: no timing was
