@@ -202,6 +202,11 @@ level's part::
     364af12a62b773acd4f84677c101d692d811d44f5ee95272bf890a96f47a1724        88554  views/eco1/ldpc_decoder_shift_ss.sdc
     a1ef7b05995a46af976140a7ed59779eafb11bf9a8c256e5f0e26f845f8b26bb        88554  views/eco1/ldpc_decoder_shift_ff.sdc
 
+A second run of trial C's ECO stage on another copy of r18's results, on
+the same 12 threads, gave the same GDS (SHA-256 ``caa742a8...``), the same
+final netlist and the same judgement, and a final extraction equal but for
+its date line (43 min, with a CI run beside it).
+
 Against release 1.1
 -------------------
 
