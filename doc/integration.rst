@@ -19,11 +19,13 @@ signed off by its release run r14, are those of commit ``026eb8a``.
 Release 1.2 is the same block after an ECO that drives each ``scan_out``
 port from a buffer at its pin (below, Scan). It is its own sign-off level,
 ``ldpc_decoder_eco1``, and its views, under ``views/eco1/`` with the same
-file names, are the hand-off of 1.2. They now hold the views of trial C of
-run r19, the ECO on r18's database (run record "r19: scan-out port drive
-ECO trials on release 1.1's database"), which 1.2's record run will
-compare with its own. The 1.2 figures below come from that trial, and 1.2
-is not signed off.
+file names, are the hand-off of 1.2. They were written by trial C of run
+r19, the ECO on r18's database (run record "r19: scan-out port drive ECO
+trials on release 1.1's database"), and again, byte for byte, by 1.2's
+record run r20 from a fresh clone (run record "r20: release 1.2's record
+run"). The 1.2 figures below come from r20, whose ECO level ended SIGNOFF
+PASS with its recorded figures not yet compared; 1.2 is not signed off
+until its release run passes.
 
 Views
 -----
@@ -201,10 +203,10 @@ In release 1.1 each ``scan_out`` port buffer sits by the last flop of its
 chain, 104 to 319 um from its pin. Release 1.2 adds a BUFx2 in the first
 core row above each pin and BUFx2 repeaters along the way, no two of them
 more than 70 um apart (``flow/eco_scan_out.tcl``), so every ``scan_out``
-port is driven from 11.0 to 12.6 um away. On trial C of run r19:
+port is driven from 11.0 to 12.6 um away. On the record run r20:
 
 =====================================  ===================  ===================
-Figure                                 Release 1.1 (r18)    Release 1.2 (r19 C)
+Figure                                 Release 1.1 (r18)    Release 1.2 (r20)
 =====================================  ===================  ===================
 ``scan_out`` pin slew, SS              124.0 to 726.4 ps    36.1 to 46.2 ps
 ``scan_out`` pin slew, FF              88.9 to 671.4 ps     18.1 to 23.3 ps
@@ -257,11 +259,13 @@ to fail once on a bad input:
   1.1's: the header, every pin shape and the M7 and M8 obstructions must
   be equal, and the M1 to M6 obstructions are only counted. It fails on a
   moved pin, a removed pin, a removed or changed M7 or M8 obstruction and
-  a malformed line (``tests/views/test_compare_lef.py``). On trial C of
-  run r19 the pins, M7 and M8 were equal and M5 went from 4,951 to 4,966
-  rectangles, and every other check passed on the ECO level's views: the
-  SDC trials at +16.6 / +16.6 ps at SS and +177.5 / +11.9 ps at FF in
-  ``func``, the port comparison within 4.6 ps at SS and 3.2 ps at FF.
+  a malformed line (``tests/views/test_compare_lef.py``). On the views of
+  trial C of run r19 and of the record run r20 (the same files) the pins,
+  M7 and M8 were equal and M5 went from 4,951 to 4,966 rectangles, and
+  every other check passed on the ECO level's views: the abstract check,
+  the trial top, the SDC trials at +16.6 / +16.6 ps at SS and +177.5 /
+  +11.9 ps at FF in ``func`` (``shift``: +488.3 / +16.6 and +671.9 / +11.9
+  ps), and the port comparison within 4.6 ps at SS and 3.2 ps at FF.
 - On the views of runs r17 and r18 every check passed, the SDC trials with worst
   setup and hold slack of +16.6 and +15.2 ps at SS and +177.5 and +12.1 ps
   at FF in ``func`` (``shift``: +488.3 / +15.2 and +670.9 / +12.1 ps), the

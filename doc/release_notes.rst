@@ -5,7 +5,8 @@ Release notes, LDPC decoder block
 on ASAP7 at 1.06 GHz, 338.364 x 232.74 um with its ten SRAMs, built from
 the frozen RTL of commit ``5a67387``. Release 1.0 was its first hand-off to
 the controller's team, release 1.0.1 replaced it, and release 1.1 replaces
-1.0.1. Release 1.2, an ECO on the layout of 1.1, is in preparation.
+1.0.1. Release 1.2, an ECO on the layout of 1.1, is in preparation: its
+record run r20 has passed, and its release run is still to come.
 
 Releases
 --------
@@ -59,25 +60,30 @@ every start cell locked, and routes the changed nets incrementally with
 and at every pin of the ``scan_out`` nets to 150 ps at SS and FF in
 ``func`` and ``shift``, and the distance from each ``scan_out`` pin to its
 driver to 20 um. It fails on the layout of 1.1. The hand-off views of 1.2
-are under ``views/eco1/``, written from the ECO's database (for now those
-of the trial below), while ``views/`` keeps the nine views of 1.1. The LEF is new as well, because
+are under ``views/eco1/``, written from the ECO's database (trial C's of run r19,
+written again byte for byte by the record run r20), while ``views/`` keeps the nine views of 1.1. The LEF is new as well, because
 the abstract follows the routed M5 to M7 shapes near the pins, and it
 must keep 1.1's pins, M7 obstructions and M8. The base level
 ``ldpc_decoder`` stays as in 1.1, and the release record of 1.2 will give
 the sums of both sets of views (review rows R26 to R29).
 
 Run r19 tried the ECO on r18's database (run record "r19: scan-out port
-drive ECO trials on release 1.1's database"). Its trial C added 53
-buffers, routed them with 0 markers, and took the ``scan_out`` pins to
-36.1 to 46.2 ps at SS, with hold +16.62, +16.20 and +11.91 ps at SS, TT
-and FF and setup +16.56 ps at SS. Every check of the ECO level passed but
-``rebuilt`` and ``record``, which wait for 1.2's record run (29 items
-passed, once the bound on rerouted nets allowed the two neighbours that
-the router took up). ``scan_out[15]``'s setup
-in ``func`` at SS fell from +114.3 to +85.6 ps. Release 1.2 still needs
-its two whole runs: ``make signoff SIGNOFF_ARGS=--record`` from a fresh
-clone, whose views and figures are committed, then ``make release`` from
-a fresh clone of that commit.
+drive ECO trials on release 1.1's database"), and its trial C became the
+ECO's plan. Release 1.2's record run r20 (run record "r20: release 1.2's
+record run"), ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+``0f08aa6`` with an empty build folder, rebuilt the base with r18's GDS
+and SPEF sums and its nine views equal to ``views/``, ran the ECO, and
+wrote the ECO level's views equal to ``views/eco1/`` byte for byte. Both
+levels ended ``SIGNOFF PASS`` (29 and 30 items), with ``record`` not
+compared in a run that writes the figures. At the ECO level the ECO added
+53 buffers and routed them with 0 markers, ``frozen`` kept all seven keeps
+with 53 cells added, 0 moved and 71 nets rerouted, the ``scan_out`` pins
+see 36.1 to 46.2 ps at SS, hold is +16.62, +16.20 and +11.91 ps at SS, TT
+and FF, and setup +16.56 ps at SS. ``scan_out[15]``'s setup in ``func``
+at SS fell from +114.3 to +85.6 ps. Release 1.2 still needs its release
+run, ``make release`` from a fresh clone of the commit that holds r20's
+views and figures, which must give the same files and figures and pass
+``record`` at both levels.
 
 Release 1.1
 -----------

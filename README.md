@@ -20,25 +20,26 @@ block 1.1").
 
 Release 1.2 is **open**. It drives each `scan_out` port from a buffer at
 its pin, by an ECO on 1.1's final database, as its own sign-off level
-`ldpc_decoder_eco1`. On r18's database (run record "r19: scan-out port
-drive ECO trials on release 1.1's database", trial C) the ECO added 53
-buffers, routed with 0 markers, and took the `scan_out` pins from up to
-726 ps to at most 46.2 ps of slew at SS. Every check of the ECO level
-passed there but `rebuilt` and `record`, which need the level's views
-under views/eco1/ and its recorded figures (29 passed, after the bound on
-rerouted nets was raised from the plan's 69 to 79 for the two
-neighbours that the router took up). The
-port drive script, the views' checks and the layout scripts passed, and
-views/eco1/ now holds that trial's views. Its two whole runs, `make
-signoff SIGNOFF_ARGS=--record` from a fresh clone and then `make
-release`, have not been run.
+`ldpc_decoder_eco1`. Its record run r20, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit `0f08aa6` with an empty
+build folder, rebuilt the base with r18's GDS and SPEF sums and ended
+`SIGNOFF PASS ldpc_decoder_eco1: 30 passed; not applicable: antenna,
+levels, faults, record`, with `lock`, `rebuilt` (9 of 9) and `frozen` (7
+of 7: 53 cells added, 0 moved, removed or resized, 71 nets rerouted)
+among the 30 (run record "r20: release 1.2's record run"). The ECO added
+53 buffers, routed with 0 markers, and took the `scan_out` pins from up
+to 726 ps to at most 46.2 ps of slew at SS. Every project script and
+every views check passed at both levels. `record` is compared only by the
+second run, `make release` from a fresh clone of the commit that holds
+r20's figures, which has not been run; until it passes, 1.1 stays the
+signed-off release.
 
 | Release | Commit | Release run | Result |
 | --- | --- | --- | --- |
 | 1.0 | `71a87ad` (record in `0849436`) | r13 | SIGNOFF PASS in r13. A clean rebuild of `0849436` at a second path failed `rebuilt` on the line order of two SDC views |
 | 1.0.1 | `026eb8a` | r14 | SIGNOFF PASS, 30 items, with `rebuilt` 9 of 9 |
 | 1.1 | `fcb15cc` | r18 | SIGNOFF PASS, 30 items, with `rebuilt` 9 of 9 and `record` 17 of 17; the same files and figures as the first run r17 on `51289ad` |
-| 1.2 | not yet | not yet | open: trial on r18's database in r19; record run and release run to come |
+| 1.2 | not yet | not yet | open: record run r20 (`0f08aa6`) passed at both levels with `record` not compared; release run to come |
 
 Nothing is open for releases 1.0.1 and 1.1. Both can be built again from
 their commits once the locked limits are copied into the clone, as the
@@ -76,14 +77,15 @@ integration note (Integration of the LDPC decoder block).
 | Four-state reset | no unknown control output | pass (RTL and final netlist) | four-state runs, run r18 |
 | RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage, run r18 |
 | Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff` mutants, run r18 |
-| Output pin slew, SS and FF, `func` and `shift`, release 1.2 | 150 ps | 726.4 ps at `scan_out[15]` in 1.1, fails; 123.0 ps (`dec_data[21]`) on r19 trial C, not signed off | port drive script, runs r18 and r19 |
-| `scan_out` pin to its driver, release 1.2 | 20 um | 318.9 um in 1.1, fails; 12.6 um on r19 trial C, not signed off | port drive script, runs r18 and r19 |
+| Output pin slew, SS and FF, `func` and `shift`, release 1.2 | 150 ps | 726.4 ps at `scan_out[15]` in 1.1, fails; 123.0 ps (`dec_data[21]`) at the ECO level in r20, passes, not yet signed off | port drive script on r18's layout (run r19) and in run r20 |
+| `scan_out` pin to its driver, release 1.2 | 20 um | 318.9 um in 1.1, fails; 12.6 um at the ECO level in r20, passes, not yet signed off | port drive script on r18's layout (run r19) and in run r20 |
 | SIGNOFF PASS with `lock`, `rebuilt`, `record`; `make release` within 6 h | release 1.1 | SIGNOFF PASS, 30 items, `rebuilt` 9 of 9, `record` 17 of 17; 2 h 39 min | `make release`, run r18 |
 
 Figures come from run r18 (run record "r18: the release run of block
 1.1"): `make release` in a fresh clone of commit `fcb15cc` with an empty
-build folder, except the two rows of release 1.2, which also give trial C
-of run r19 on r18's database. The macro clock offsets come from the clock report on the
+build folder, except the two rows of release 1.2, which give the script's
+figures on r18's database (run r19) and on the ECO level of 1.2's record
+run r20 (run record "r20: release 1.2's record run"). The macro clock offsets come from the clock report on the
 final layout of r17, the first run of 1.1 (run record "r17: release 1.1's
 first run"), whose GDS and SPEF files have the same SHA-256 as r18's; it
 was not run again on r18's database. Release 1.0 and 1.0.1's figures are in
