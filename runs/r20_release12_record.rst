@@ -63,7 +63,7 @@ ECO level's report, GDS                03:57:20  5 min    GDS sum equal to r19 t
 ECO level's views                      04:04:03  7 min    equal to views/eco1/
 base sign-off run                      04:29:46  26 min   SIGNOFF PASS, 29 items
 ECO level's sign-off run               04:55:30  26 min   SIGNOFF PASS, 30 items
-project scripts, both layouts          05:04:51  9 min    all passed, port drive too
+project scripts, both layouts          05:04:39  9 min    all passed, port drive too
 =====================================  ========  =======  ====================================================
 
 ``make signoff`` from the empty build folder took 4 h 34 min, with 35.3
