@@ -39,6 +39,19 @@ both levels ``lock`` and ``rebuilt`` (9 of 9) passed: the views that r20
 wrote equal those in views/ (release 1.1's, from r18) and in views/eco1/
 (trial C of r19) byte for byte. r20 signs nothing off.
 
+After the run, with the figures of this record in the clone's
+``runs/signoff.csv``, ``signoff run`` with the release bars (``--release``,
+``-j 7`` for each level, side by side, each with its own ``--out``) on
+r20's databases ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldpc_decoder_eco1: 31 passed; not applicable: antenna, levels, faults
+
+That shows the recorded figures read back at both levels. It is not the
+release run, which rebuilds everything from a fresh clone.
+
 Times
 -----
 
@@ -361,9 +374,10 @@ Against the figures that release 1.2 asks
 Not done or not checked
 -----------------------
 
-- ``record`` was not compared at either level: a ``--record`` run writes
-  the figures. It is for ``make release`` from a fresh clone of the commit
-  that holds this record, which is not yet run.
+- ``record`` was not compared in the run itself: a ``--record`` run
+  writes the figures. The release-bar sign-off on r20's databases above
+  compared them; ``make release`` from a fresh clone of the commit that
+  holds this record is not yet run.
 - ``make views`` and the clock report ran beside the sign-off runs rather
   than after them, on the three cores that sign-off left free.
 - The ECO's global route is not timing driven (GRT-0300); only the 69

@@ -29,10 +29,11 @@ of 7: 53 cells added, 0 moved, removed or resized, 71 nets rerouted)
 among the 30 (run record "r20: release 1.2's record run"). The ECO added
 53 buffers, routed with 0 markers, and took the `scan_out` pins from up
 to 726 ps to at most 46.2 ps of slew at SS. Every project script and
-every views check passed at both levels. `record` is compared only by the
-second run, `make release` from a fresh clone of the commit that holds
-r20's figures, which has not been run; until it passes, 1.1 stays the
-signed-off release.
+every views check passed at both levels. A sign-off with the release
+bars on r20's databases then passed at both levels with `record` 17 of
+17. The second whole run, `make release` from a fresh clone of the
+commit that holds r20's figures, has not been run; until it passes, 1.1
+stays the signed-off release.
 
 | Release | Commit | Release run | Result |
 | --- | --- | --- | --- |
