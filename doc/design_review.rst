@@ -94,7 +94,7 @@ their plusargs (``test=...``).
      - High
      - Two logic stages after the read capture, cut to balance about 1.5 ns of
        work, with the masked sums in the read stage.
-     - Stage-slack script on the placed and final layout at SS.
+     - Stage-slack script on the final layout at SS.
    * - R8
      - A 40 ps macro clock offset at SS is about 18 ps at FF. A flop beside the
        macro delivers data in about 34 ps against 50 ps of hold plus
@@ -158,9 +158,8 @@ their plusargs (``test=...``).
        half loads are counted among the control copies and sized from their
        load counts like every other control (LDPC decoder block
        specification, Control copies).
-     - Fanout script on the placed and final layouts. Not yet run on a
-       four-lane layout. In the synthesis mapping no flop drives more than
-       22 loads.
+     - Fanout script on the placed and final layouts. In the synthesis
+       mapping no flop drives more than 22 loads.
    * - R13
      - The stage-slack rule was written per path. The saturated entries are
        final after the first logic stage and reach the write register in
@@ -172,8 +171,7 @@ their plusargs (``test=...``).
        register groups (LDPC decoder block specification, Targets). The
        write register loads half 0 and half 1 through separate clock gates,
        with no recirculating path.
-     - Stage-slack script at SS on the placed and final layouts. Not yet run
-       on a four-lane layout.
+     - Stage-slack script at SS on the final layout.
    * - R14
      - A register after the soft-read select turns the initialization read
        into a register-to-register stage. To the capture registers of the
@@ -185,9 +183,8 @@ their plusargs (``test=...``).
        and half select beside the soft-read macros, and the soft-read macros
        are clocked early like the vector macros. Launched from the macro, the
        path keeps about 200 ps.
-     - Stage-slack script and setup at SS on the placed and final layouts,
-       with the initialization read path among the worst paths of the run
-       record. Not yet run on a four-lane layout.
+     - Stage-slack script and setup at SS on the final layout, with the
+       initialization read path among the worst paths of the run record.
 
    * - R15
      - The two ECOs on the routed database undid each other. ``make eco``
@@ -233,9 +230,9 @@ their plusargs (``test=...``).
        The check-store update is printed for the record, and the
        specification says why it has no cut to move (LDPC decoder block
        specification, Stage registers and slack).
-     - Stage-slack script on the placed and final layouts. On the placed
-       layout of run r07 it printed 137.3 and 48.3 ps for stages 2 and 3 and
-       371.2 ps for the update.
+     - Stage-slack script on the final layout. On the placed layout of run
+       r07 it printed 137.3 and 48.3 ps for stages 2 and 3 and 371.2 ps for
+       the update.
    * - R18
      - Hold was closed to zero inside the block, where the top cannot fix
        it. The timing ECO judged hold on its own extraction with a 5 ps

@@ -121,9 +121,10 @@ bits 3k+2:3k, with the sign in bit 3k+2 and the 2-bit magnitude in bits
 The block holds two soft-read buffers of one codeword each. They are filled in
 turn, and a codeword is decoded from its buffer while the next one arrives in
 the other. ``sr_ready`` is high while the buffer being filled is free, so the
-stream stalls only when both buffers hold codewords that the decoder has not
-yet started. A buffer becomes free as soon as the initialization pass of its
-codeword has read it.
+stream stalls only when both buffers hold codewords whose initialization pass
+has not yet read them to the end. A buffer becomes free at the last read of
+that pass, the read of beat 255 in cycle 511 of the pass, and ``sr_ready``
+rises in the cycle after it.
 
 Because ``sr_valid`` and ``sr_last`` are registered before they are used, the
 block sets ``sr_ready`` for the next cycle before it knows whether a beat was
@@ -144,7 +145,10 @@ case counts one framing error in FRAMING and realigns the stream:
   is dropped up to and including the next beat with ``sr_last``. The beat after
   that is beat 0.
 
-``sr_ready`` stays high while beats are dropped. For example, a source that
+The error is counted at the beat that shows it: the early ``sr_last``, or
+beat 255 without ``sr_last``. ``sr_ready`` stays high while beats are
+dropped, apart from the one low cycle after beat 255 that an occupied second
+buffer causes (Soft-read stream). For example, a source that
 sends a 100-beat frame and then a 300-beat frame loses both and counts two
 errors, and the next 256-beat frame is decoded normally. ``sr_last`` is ignored
 in a cycle without a transfer.
@@ -170,16 +174,18 @@ beat also carries the status of its codeword.
    ======= ==========================================================
 
 ``dec_data`` and ``dec_status`` hold their value while ``dec_valid`` is high
-and ``dec_ready`` low. They have no meaning while ``dec_valid`` is low. With an
-always-ready sink the block sends one beat per cycle once a result has
-started, and a queued result follows the previous one without a gap.
+and ``dec_ready`` low. They have no meaning while ``dec_valid`` is low. Once a
+result has started, ``dec_valid`` stays high until its last beat has been
+taken, and a queued result follows without a gap, whatever the sink does.
 
 Up to two results can wait at once, each with the status latched when its last
 pass ended, and they leave in the order in which their codewords arrived. A
 result holds its set of vector memories until its last beat has been read from
-them, and no pass starts into a held set. A sink that stalls ``dec_ready``
-while two results wait therefore stalls the decoder, and once both soft-read
-buffers are full, the soft-read stream as well. No result is lost or changed by
+them, and no pass starts into a held set. The block reads a result at most two
+beats ahead of the port, so its set is released once beat 253 is presented. A
+sink that stalls ``dec_ready`` while two results wait therefore stalls the
+decoder, and once both soft-read buffers are full, the soft-read stream as
+well. No result is lost or changed by
 a stall of any length.
 
 Decode time
@@ -237,10 +243,16 @@ matters for CONTROL.
    0x10    ID        RO     4C445043 Block identifier ("LDPC" in ASCII).
    ======= ========= ====== ======== ===============================================
 
-STATUS bit 1 is high from the end of a codeword's last pass until the last beat
-of the last waiting result has been sent on the decoded stream. STATUS,
-COUNTS and FRAMING are read straight from the core, and the reset values above
-are those after a core reset.
+A codeword is finished when its last pass ends, before any beat of its result
+is sent: COUNTS counts it and STATUS takes its figures then. STATUS bit 0
+(busy) is high while a codeword is being decoded, from the start of its
+initialization pass to the end of its last pass. It stays high while an update
+pass waits for a held set, and it is low while a codeword is only being
+received and while results only wait or are sent. STATUS bit 1 is high from
+the end of a codeword's last pass until the last beat of the last waiting
+result has been sent on the decoded stream. STATUS, COUNTS and FRAMING are
+read straight from the core, and the reset values above are those after a
+core reset.
 
 Handshakes
 ~~~~~~~~~~
@@ -248,18 +260,20 @@ Handshakes
 The slave registers its inputs before it uses them, so it raises a ready output
 for one cycle, one cycle after it has seen the matching valid input high, and
 only when that channel is free. The handshake then takes place on the next
-edge. A master that raises ``s_axi_arvalid`` before edge t sees
-``s_axi_arready`` high in the cycle after edge t, the address handshake at edge
-t+1, and ``s_axi_rvalid`` high with the data from edge t+2. Writes follow the
-same pattern, and ``s_axi_bvalid`` rises at edge t+2 when AW and W are both
-presented before edge t.
+edge. With edge t the first edge that samples the valid input high, a master
+that raises ``s_axi_arvalid`` before edge t sees ``s_axi_arready`` high in the
+cycle after edge t+1, the address handshake at edge t+2, and
+``s_axi_rvalid`` high with the data from edge t+3. Writes follow the same
+pattern: with AW and W both presented before edge t, both handshakes take place
+at edge t+2 and ``s_axi_bvalid`` rises at edge t+3. A valid that is high at the
+edge of the previous response handshake counts as seen at that edge.
 
 One write and one read can be in progress at once, and the two are independent.
 Their handshakes may fall in the same cycle.
 
 * AW and W may arrive in either order or together. The slave holds whichever
-  comes first and completes the write in the cycle after the second one, which
-  is when CONTROL changes and ``s_axi_bvalid`` rises.
+  comes first and completes the write at the edge after the second handshake,
+  which is when CONTROL changes and ``s_axi_bvalid`` rises.
 * While ``s_axi_bvalid`` is high and ``s_axi_bready`` low, the response is held
   and no new AW or W is accepted. Reads go on.
 * While ``s_axi_rvalid`` is high and ``s_axi_rready`` low, ``s_axi_rdata`` and
@@ -273,10 +287,11 @@ Iteration limit
 ~~~~~~~~~~~~~~~
 
 A codeword is decoded with the limit that CONTROL holds when its initialization
-pass starts. A write whose response was given before the first beat of a
-codeword was accepted on the soft-read stream applies to that codeword. For a
-codeword that is being received or is waiting in a buffer when the write
-completes, either the old or the new limit may apply. A codeword already being
+pass starts. A write that completes while a codeword is still being received
+or waiting therefore applies to it, unless CONTROL changes at the edge that
+starts its initialization pass. The host cannot see that edge, but a write
+whose response was given before the first beat of a codeword was accepted on
+the soft-read stream always applies to that codeword. A codeword already being
 decoded keeps the limit it started with.
 
 Resets
@@ -312,7 +327,7 @@ At e2 a transfer can still take place on a port of the domain, because the
 handshake outputs were high in the cycle before it. Whatever such a transfer
 carries is lost in the reset. After f4, ``sr_ready`` is high at once, and an AXI
 ready rises as described under Handshakes, so an address that is valid before
-f4 is taken at f5.
+f3 is taken at f5.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -85,6 +85,18 @@ run, ``make release`` from a fresh clone of the commit that holds r20's
 views and figures, which must give the same files and figures and pass
 ``record`` at both levels.
 
+The interface document of 1.2 corrects the edge timing of the AXI4-Lite
+slave: each handshake and response comes one ``axi_clk`` edge later than
+the text of 1.1 gave, in Handshakes and in Resets. The RTL is the frozen
+RTL of every release since 1.0, so the ports behave as before and only
+the text changes. The document now
+also states rules that it left open: STATUS busy, when a codeword is
+finished, which limit a waiting codeword takes, when a soft-read buffer
+becomes free, how far ahead a result is read, ``sr_ready`` and the count
+of a frame without ``sr_last``, and ``dec_valid`` after a stall. The
+stage-slack script is named on the final layout only, where ``make
+signoff`` runs it.
+
 Release 1.1
 -----------
 

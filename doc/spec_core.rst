@@ -112,8 +112,8 @@ of the update pipeline. The stage-slack script prints its worst slack, from
 ``*gen_lane*u_lane*result_product_q*`` and
 ``*gen_lane*u_lane*u_copy_result_weight*`` to
 ``*u_check_store*bank0_group*`` and ``*u_check_store*bank1_group*``, for the
-run record and does not bound it. On the placed layout of run r07 it was
-371.2 ps at SS.
+run record and does not bound it. On the final layout of run r18 it was
+310.98 ps at SS.
 
 The cuts are those of the eight-lane design, and the half select is the only
 new logic in the read stage. A timing run at SS on the synthesized netlist,
@@ -122,7 +122,7 @@ gives 300 ps of slack on stage 2, 317 ps on stage 3 and 136 ps on the read
 stage. The same run on the eight-lane netlist of run r05, which placed at
 126.8 and 4.5 ps on stages 2 and 3, gives 368, 379 and 226 ps. Placement,
 wires and clock skew take a further share of each stage, and only the
-stage-slack script on the placed and final layout decides. If stage 2 comes out too fast, the last adder of
+stage-slack script on the final layout decides. If stage 2 comes out too fast, the last adder of
 the weight sums can move from the read stage into stage 2, at the cost of 48
 capture flops per lane.
 

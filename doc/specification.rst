@@ -171,8 +171,9 @@ timing).
 Two 256 x 128 macros (``fakeram_256x128``) are the soft-read buffers. A
 codeword is 256 beats of 96 bits, so each buffer holds one codeword (bits
 127:96 are written as zero), and they fill and empty alternately. The ingress
-fills one while the initialization pass reads the other, so the input stream
-is never stalled by decoding. The initialization pass reads beat 8c + a in
+fills one while the other waits for its initialization pass or is read by it,
+and while both are full the stream waits (Interface of the LDPC decoder,
+Soft-read stream). The initialization pass reads beat 8c + a in
 cycles 16c + 2a and 16c + 2a + 1, and lane m takes symbol m of the beat from
 the first read and symbol 4 + m from the second.
 
@@ -386,7 +387,7 @@ Target                                      Limit               Measured by
 =========================================== =================== ===========================================
 Setup and hold, ``func`` and ``shift``      0 ps slack          ``signoff`` timing at SS and FF
 Update latency, macro read to write         11 cycles           Latency unit test, parameter check
-Slack of update-pipeline stages 2 and 3     0 to 235.75 ps      Stage-slack script at SS, placed and final
+Slack of update-pipeline stages 2 and 3     0 to 235.75 ps      Stage-slack script at SS, final
 Loads of any flop through buffers           24                  Fanout script, placed and final
 SLVT share                                  35% of cells        SLVT script on the final netlist
 Decode rate at 8 iterations, 4 lanes        4,958 cycles        ``FIGURE codeword_cycles``, workload run
