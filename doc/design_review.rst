@@ -428,8 +428,8 @@ their plusargs (``test=...``).
        ``func`` and ``shift`` against 150 ps, and the distance from each
        ``scan_out`` pin to its driver against 20 um.
      - The port drive script, which fails on the layout of 1.1 and passes
-       on trial C of run r19 and on the record run r20, and the release
-       record of 1.2, which is still to come.
+       on trial C of run r19 and on runs r20 and r21, and the release
+       record of 1.2 (r21).
 
 The layout runs named above for R5 and R7 to R10 were made on the eight-lane
 layouts of runs r03 to r06. Those for R12 to R14 were made on the four-lane
@@ -456,15 +456,21 @@ commit that holds r17's views and figures, gave the same files and
 figures and ended SIGNOFF PASS with ``lock``, ``rebuilt`` and ``record``
 among its 30 items, which closed R23. Stage slack was 101.9 and 58.4 ps
 on r11's layout and 104.42 and 58.26 ps on r17's and r18's, with the
-update printed and not bounded (310.9 and 310.98 ps, R17). R26 to R29
-stay open until the release record of 1.2 exists. Its record run r20, the
-first of its two whole runs, passed ``rebuilt`` 9 of 9 at both levels,
-with the base's GDS and SPEF sums equal to r18's and the ECO level's views
-in their own folder (R26); the ECO level's LEF kept 1.1's 286 pins, 61
-M7 obstructions and M8 cover, and the abstract check and the trial top
-passed on it (R27); the port drive script passed on the ECO level's
-final layout (R29). R28 is covered by the release notes' rebuild
-instructions alone: no earlier release was rebuilt in r19 or r20.
+update printed and not bounded (310.9 and 310.98 ps, R17). Release 1.2's
+two whole runs, the record run r20 and the release run r21, passed
+``rebuilt`` 9 of 9 at both levels, with the base's GDS and SPEF sums
+equal to r18's and the ECO level's views in their own folder (R26); the
+ECO level's LEF kept 1.1's 286 pins, 61 M7 obstructions and M8 cover,
+and the abstract check and the trial top passed on it (R27); the port
+drive script passed on the ECO level's final layout (R29). r21 ended
+SIGNOFF PASS with the release bars at both levels, with ``record`` 17 of
+17, and its record gives the sums of both sets of views, which closed
+R26, R27 and R29. R28 is covered by the release notes' rebuild
+instructions: in fresh clones of ``fcb15cc`` and ``026eb8a`` under the
+same parent folder as the project, ``signoff lock`` failed on
+``fcb15cc`` with the ECO level's limits file missing and passed on both
+once that file was copied in from the project. No earlier release was
+rebuilt whole.
 
 The review of the revision also worked through the symbol order (every symbol read, updated and written once
 a pass), the windows of four checks (no check hit twice in a cycle), the

@@ -23,9 +23,9 @@ file names, are the hand-off of 1.2. They were written by trial C of run
 r19, the ECO on r18's database (run record "r19: scan-out port drive ECO
 trials on release 1.1's database"), and again, byte for byte, by 1.2's
 record run r20 from a fresh clone (run record "r20: release 1.2's record
-run"). The 1.2 figures below come from r20, whose ECO level ended SIGNOFF
-PASS with its recorded figures not yet compared; 1.2 is not signed off
-until its release run passes.
+run") and by the release run r21, which signed 1.2 off (run record "r21:
+the release run of block 1.2"). The 1.2 figures below come from r20; r21
+built the same GDS, SPEF and view files and read the same figures.
 
 Views
 -----

@@ -4,9 +4,8 @@ Release notes, LDPC decoder block
 ``ldpc_decoder`` is the four-lane decoder of the (2048, 1792) GF(16) code
 on ASAP7 at 1.06 GHz, 338.364 x 232.74 um with its ten SRAMs, built from
 the frozen RTL of commit ``5a67387``. Release 1.0 was its first hand-off to
-the controller's team, release 1.0.1 replaced it, and release 1.1 replaces
-1.0.1. Release 1.2, an ECO on the layout of 1.1, is in preparation: its
-record run r20 has passed, and its release run is still to come.
+the controller's team, release 1.0.1 replaced it, release 1.1 replaced
+1.0.1, and release 1.2, an ECO on the layout of 1.1, replaces 1.1.
 
 Releases
 --------
@@ -24,19 +23,26 @@ Release  Commit                           Release run  Result
                                                        ``rebuilt`` 9 of 9 and ``record`` 17 of
                                                        17; the same files and figures as the
                                                        first run r17 (``51289ad``).
+1.2      ``e5c8ad9``                      r21          ``SIGNOFF PASS`` at both levels, 30 and
+                                                       31 items, with ``rebuilt`` 9 of 9 and
+                                                       ``record`` 17 of 17 at both and
+                                                       ``frozen`` 7 of 7 at the ECO level; the
+                                                       same files and figures as the record
+                                                       run r20 (``0f08aa6``).
 ======== ================================ ============ ===========================================
 
-Release 1.1 is the signed-off release. Release 1.0.1 has the layout of
-1.0, and its hand-off SDCs carry the same lines in a fixed order. Both
-1.0.1 and 1.1 can be built again from their commits, with the locked
-limits copied into the clone first (see Rebuilding an earlier release).
-No release is tagged in the repository, so a clone of it shows no tag.
+Release 1.2 is the signed-off release, and its hand-off is the ECO level
+``ldpc_decoder_eco1`` with the views under ``views/eco1/``. Release 1.0.1
+has the layout of 1.0, and its hand-off SDCs carry the same lines in a
+fixed order. 1.0.1 and 1.1 can be built again from their commits, with
+the locked limits copied into the clone first (see Rebuilding an earlier
+release). No release is tagged in the repository, so a clone of it shows
+no tag.
 
 Release 1.2
 -----------
 
-Release 1.2 is in preparation and not signed off yet. It is an ECO on the
-final database of 1.1 that drives each ``scan_out`` port from a buffer in
+Release 1.2 is an ECO on the final database of 1.1 that drives each ``scan_out`` port from a buffer in
 the core row nearest its pin, with repeaters along the long ``scan_out``
 nets. In 1.1 the scan stitch (``flow/scan_stitch.tcl``) places each of
 these port buffers (BUFx2) beside the last flop of its chain, so the wires
@@ -64,8 +70,8 @@ are under ``views/eco1/``, written from the ECO's database (trial C's of run r19
 written again byte for byte by the record run r20), while ``views/`` keeps the nine views of 1.1. The LEF is new as well, because
 the abstract follows the routed M5 to M7 shapes near the pins, and it
 must keep 1.1's pins, M7 obstructions and M8. The base level
-``ldpc_decoder`` stays as in 1.1, and the release record of 1.2 will give
-the sums of both sets of views (review rows R26 to R29).
+``ldpc_decoder`` stays as in 1.1, and the release record of 1.2 gives the
+sums of both sets of views (review rows R26 to R29).
 
 Run r19 tried the ECO on r18's database (run record "r19: scan-out port
 drive ECO trials on release 1.1's database"), and its trial C became the
@@ -80,14 +86,22 @@ compared in a run that writes the figures. At the ECO level the ECO added
 with 53 cells added, 0 moved and 71 nets rerouted, the ``scan_out`` pins
 see 36.1 to 46.2 ps at SS, hold is +16.62, +16.20 and +11.91 ps at SS, TT
 and FF, and setup +16.56 ps at SS. ``scan_out[15]``'s setup in ``func``
-at SS fell from +114.3 to +85.6 ps. Release 1.2 still needs its release
-run, ``make release`` from a fresh clone of the commit that holds r20's
-views and figures, which must give the same files and figures and pass
-``record`` at both levels.
+at SS fell from +114.3 to +85.6 ps.
 
-The interface document of 1.2 corrects the edge timing of the AXI4-Lite
+Release 1.2's release run r21 (run record "r21: the release run of block
+1.2"), ``make release`` in a fresh clone of ``e5c8ad9``, the commit that
+holds r20's views and figures, with an empty build folder, gave the same
+GDS, SPEF and view sums as r20 at both levels and ended ``SIGNOFF PASS``
+with the release bars at both: 30 items at the base level and 31 at the
+ECO level, with ``lock``, ``rebuilt`` (9 of 9) and ``record`` (17 of 17)
+at both and ``frozen`` (7 of 7) at the ECO level. Every project script and
+every views check passed, and ``make release`` took 4 h 48 min. Release 1.2
+is signed off on r21.
+
+The commits after ``e5c8ad9`` change documents and run records only. In
+them the interface document corrects the edge timing of the AXI4-Lite
 slave: each handshake and response comes one ``axi_clk`` edge later than
-the text of 1.1 gave, in Handshakes and in Resets. The RTL is the frozen
+the text of 1.1 and of ``e5c8ad9`` gave, in Handshakes and in Resets. The RTL is the frozen
 RTL of every release since 1.0, so the ports behave as before and only
 the text changes. The document now
 also states rules that it left open: STATUS busy, when a codeword is
@@ -260,9 +274,14 @@ Known limits
 - Flat timing with ``read_spef -path`` leaves each copy's port wires
   without their port node (58.9 ps on ``scan_in[7]`` at SS in run r07);
   ``flow/views/trial_spef.tcl`` shows the way round (review row R25).
-- The ``scan_out`` port buffers sit by the chains' last flops, so the
-  wires to the pins are long (726 ps of slew at ``scan_out[15]`` at SS in
-  runs r16 to r18). Release 1.2 is to remove this.
+- In 1.0 to 1.1 the ``scan_out`` port buffers sit by the chains' last
+  flops, so the wires to the pins are long (726 ps of slew at
+  ``scan_out[15]`` at SS in runs r16 to r18). Release 1.2 drives every
+  ``scan_out`` pin from 11.0 to 12.6 um away. A rebuild of the base level
+  alone, without ``make eco-scan``, still gives 1.1's long wires.
+- The scan-out ECO's global route is not timing driven (GRT-0300); only
+  the changed nets and two neighbours were routed again, and sign-off
+  timed the result.
 - The SRAMs have only a typical view and no layout. Their timing is derated
   by 10% each way, their power is what Liberty states, and the GDS holds
   them as empty cells.

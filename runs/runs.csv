@@ -45,3 +45,5 @@ r19b,AO221x1 AO221x2 AO222x2 left out (52909 cells),scan-out ECO trial B on r18'
 r19c,AO221x1 AO221x2 AO222x2 left out (52909 cells),scan-out ECO trial C on r18's final database (neighbours at most 70 um apart; 12 threads),16.6,,177.5,,11.9,0,SIGNOFF FAIL at ldpc_decoder_eco1 (rebuilt and record wait for the record run; 29 other items pass once the nets_rerouted bound is 79; the first run failed goals on 71 against 69),58249,8385,,13.0,53 buffers; route markers 170 1 1 0; port drive passes (scan_out pins 36 to 46 ps at SS; worst new segment pin 110.0 ps); hold +16.6 SS +16.2 TT +11.9 FF; views checks pass; LEF pins M7 M8 equal to 1.1's
 r20,AO221x1 AO221x2 AO222x2 left out (52909 cells),make signoff SIGNOFF_ARGS=--record from a fresh clone of 0f08aa6 (release 1.2 record run): base level rebuilt,16.6,,177.5,,12.1,0,SIGNOFF PASS at ldpc_decoder (29 passed; record not compared in a --record run),58196,8381,,13.0,base GDS SPEF and nine views equal to r18's; every item's text equal to r18's but lock (two locked files) and record
 r20-eco1,AO221x1 AO221x2 AO222x2 left out (52909 cells),make signoff SIGNOFF_ARGS=--record from a fresh clone of 0f08aa6 (release 1.2 record run): scan-out port drive ECO on the base's final database,16.6,,177.5,,11.9,0,SIGNOFF PASS at ldpc_decoder_eco1 (30 passed; lock and rebuilt 9 of 9 and frozen 7 of 7 among them; record not compared),58249,8385,,13.0,53 buffers; route markers 170 1 1 0 in 27 min 45 s; 71 nets rerouted; GDS and views equal to r19 trial C's; hold +16.6 SS +16.2 TT +11.9 FF; every project script and views check passes
+r21,AO221x1 AO221x2 AO222x2 left out (52909 cells),make release from a fresh clone of e5c8ad9 (release 1.2 release run): base level rebuilt,16.6,,177.5,,12.1,0,SIGNOFF PASS at ldpc_decoder with the release bars (30 passed; lock and rebuilt 9 of 9 and record 17 of 17 among them),58196,8381,,13.0,base GDS SPEF and nine views equal to r18's and r20's
+r21-eco1,AO221x1 AO221x2 AO222x2 left out (52909 cells),make release from a fresh clone of e5c8ad9 (release 1.2 release run): scan-out port drive ECO on the base's final database,16.6,,177.5,,11.9,0,SIGNOFF PASS at ldpc_decoder_eco1 with the release bars (31 passed; lock and rebuilt 9 of 9 and frozen 7 of 7 and record 17 of 17 among them),58249,8385,,13.0,53 buffers; route markers 170 1 1 0 in 29 min 45 s; 71 nets rerouted; GDS and views equal to r20's; every project script and views check passes; release 1.2 signed off

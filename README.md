@@ -9,89 +9,89 @@ limit and the counters. The block is built on ASAP7 at 1.06 GHz with ten
 SRAM macros and about 52,000 cells after synthesis, in Verilog, with
 OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Final layout, run r18 (release 1.1, release run)](runs/img/r18_route.png)
+![Final layout of the ECO level, runs r20 and r21 (release 1.2)](runs/img/r20_route.png)
 
-Release 1.1 (commit `fcb15cc`) is the **signed-off** release. Its release
-run r18, `make release` in a fresh clone with an empty build folder,
-ended `SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen,
-antenna, levels, faults` in 2 h 39 min, with `lock`, `rebuilt` (9 of 9)
-and `record` (17 of 17) among the 30 (run record "r18: the release run of
-block 1.1").
+Release 1.2 (commit `e5c8ad9`) is the **signed-off** release. It drives
+each `scan_out` port from a buffer at its pin, by an ECO on 1.1's final
+database, as its own sign-off level `ldpc_decoder_eco1`, whose views are
+under views/eco1/. Its release run r21, `make release` in a fresh clone
+of `e5c8ad9` with an empty build folder, ended at both levels with the
+release bars:
 
-Release 1.2 is **open**. It drives each `scan_out` port from a buffer at
-its pin, by an ECO on 1.1's final database, as its own sign-off level
-`ldpc_decoder_eco1`. Its record run r20, `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit `0f08aa6` with an empty
-build folder, rebuilt the base with r18's GDS and SPEF sums and ended
-`SIGNOFF PASS ldpc_decoder_eco1: 30 passed; not applicable: antenna,
-levels, faults, record`, with `lock`, `rebuilt` (9 of 9) and `frozen` (7
-of 7: 53 cells added, 0 moved, removed or resized, 71 nets rerouted)
-among the 30 (run record "r20: release 1.2's record run"). The ECO added
-53 buffers, routed with 0 markers, and took the `scan_out` pins from up
-to 726 ps to at most 46.2 ps of slew at SS. Every project script and
-every views check passed at both levels. A sign-off with the release
-bars on r20's databases then passed at both levels with `record` 17 of
-17. The second whole run, `make release` from a fresh clone of the
-commit that holds r20's figures, has not been run; until it passes, 1.1
-stays the signed-off release.
+    SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ldpc_decoder_eco1: 31 passed; not applicable: antenna, levels, faults
+
+with `lock`, `rebuilt` (9 of 9) and `record` (17 of 17) among the passed
+items at both levels and `frozen` (7 of 7: 53 cells added, 0 moved,
+removed or resized, 71 nets rerouted) at the ECO level. Every project
+script and every views check passed, and `make release` took 4 h 48 min
+(run record "r21: the release run of block 1.2"). The GDS, SPEF and view
+sums equal those of the record run r20 (run record "r20: release 1.2's
+record run"), and the base level's equal release 1.1's. The ECO added 53
+buffers, routed with 0 markers, and took the `scan_out` pins from up to
+726 ps to at most 46.2 ps of slew at SS. The commits after `e5c8ad9`
+change only documents and run records.
 
 | Release | Commit | Release run | Result |
 | --- | --- | --- | --- |
 | 1.0 | `71a87ad` (record in `0849436`) | r13 | SIGNOFF PASS in r13. A clean rebuild of `0849436` at a second path failed `rebuilt` on the line order of two SDC views |
 | 1.0.1 | `026eb8a` | r14 | SIGNOFF PASS, 30 items, with `rebuilt` 9 of 9 |
 | 1.1 | `fcb15cc` | r18 | SIGNOFF PASS, 30 items, with `rebuilt` 9 of 9 and `record` 17 of 17; the same files and figures as the first run r17 on `51289ad` |
-| 1.2 | not yet | not yet | open: record run r20 (`0f08aa6`) passed at both levels with `record` not compared; release run to come |
+| 1.2 | `e5c8ad9` | r21 | SIGNOFF PASS at both levels (30 and 31 items), with `rebuilt` 9 of 9 and `record` 17 of 17 at both and `frozen` 7 of 7 at the ECO level; the same files and figures as the record run r20 on `0f08aa6` |
 
-Nothing is open for releases 1.0.1 and 1.1. Both can be built again from
-their commits once the locked limits are copied into the clone, as the
-release notes (Release notes, LDPC decoder block) describe in "Rebuilding
-an earlier release". The release notes also give the history of each
-release and the known limits, among them the long `scan_out` port wires
-that 1.2 is to remove. The hand-off views and their checks are in the
-integration note (Integration of the LDPC decoder block).
+Nothing is open for releases 1.0.1, 1.1 and 1.2. 1.0.1 and 1.1 can be
+built again from their commits once the locked limits are copied into the
+clone, as the release notes (Release notes, LDPC decoder block) describe
+in "Rebuilding an earlier release". The release notes also give the
+history of each release and the known limits. The hand-off views and
+their checks are in the integration note (Integration of the LDPC decoder
+block).
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Function, bit-exact against the model | all bench runs | 15 of 15 items pass (11 runs) | `signoff` bench, run r18 |
-| Gate-level runs, synthesized and final netlist | all | 22 of 22 items pass | `signoff` gatesim, run r18 |
-| Decode rate at 8 iterations, 4 lanes | 4,958 cycles | 4,698 cycles, exactly (n + 1) x 522 | `bench_codeword_cycles`, run r18 |
-| Update latency | 11 cycles | 5 cycles | latency script and unit bench, run r18 |
-| Setup, `func` and `shift` | 0 ps | +16.55 ps SS, +130.31 TT, +177.46 FF in `func`; +488.3 SS in `shift` | `signoff` slack, run r18 |
-| Setup at SS, release 1.1 | +10 ps | +16.55 ps (`dec_ready` to `u_dec_egress/skid0_data[26]`) | `signoff` slack, run r18 |
-| Hold, `func` and `shift`, release 1.1 | +6.0 ps at SS, TT, FF | +15.18 ps SS, +15.08 TT, +12.15 FF | `signoff` slack, run r18 |
-| Hold in the two-copy trial of the hand-off SDCs | 0 ps at SS and FF | +15.2 ps SS, +12.1 ps FF | `make views`, run r18 |
-| Signal wires under the clock rule (M3 to M7) | 0 | 0; closest 0.037, 0.050, 0.050, 0.082 um on M3 to M6 | clock spacing script, run r18 |
-| Clock-pin slew at TT | 60 ps | 37.0 ps at worst, passes | `signoff` clocks, run r18 |
-| Port registers from the mean arrival | 5% or 30 ps | 37.4 ps, passes (5% is 47.2 ps) | `signoff` clocks, run r18 |
-| Macro clock ahead of its flops | 80 to 120 ps SS, 35 ps FF | 90.0 to 111.6 ps SS, 45.9 to 70.9 ps FF | clock report on r17's final layout (r18's has the same GDS and SPEF sums) |
-| Stage slack, stages 2 and 3 | 0 to 235.75 ps | 104.42 and 58.26 ps (final layout); check-store update 310.98 ps, not bounded | stage-slack script, run r18 |
-| Loads of a flop through buffers | 24 | 23 at most, placed and final | fanout script, run r18 |
-| SLVT share | 35% | 13.0% of 58,196 cells (final) | SLVT script, run r18 |
-| Utilization and outline | 48%, 1.5:1 | 48.1%, 316.764 x 211.14 um core, die 78,751 um2 | floorplan check, run r18 |
-| Cells | about 50,000 | 52,909 at synthesis, 58,196 final (886 from the hold ECO) | run r18 |
-| Static IR drop | 2% per rail | 1.31% VDD (9.2 mV), 1.23% VSS | `signoff` ir, run r18 |
-| Power | none set | 87.75 mW at TT (57.66 mW macros) | `signoff` power, run r18 |
-| Routing | no overflow, no marker | overflow 0; 0 router markers in every route, no rule lowered; 0 DRC markers beyond stock; LVS passes | `signoff` routing, drc, lvs, run r18 |
-| Scan chains | 16, balanced, flushed | 16 of 580 to 581 flops, pass | scan-shift script, final netlist, run r18 |
-| Four-state reset | no unknown control output | pass (RTL and final netlist) | four-state runs, run r18 |
-| RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage, run r18 |
-| Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff` mutants, run r18 |
-| Output pin slew, SS and FF, `func` and `shift`, release 1.2 | 150 ps | 726.4 ps at `scan_out[15]` in 1.1, fails; 123.0 ps (`dec_data[21]`) at the ECO level in r20, passes, not yet signed off | port drive script on r18's layout (run r19) and in run r20 |
-| `scan_out` pin to its driver, release 1.2 | 20 um | 318.9 um in 1.1, fails; 12.6 um at the ECO level in r20, passes, not yet signed off | port drive script on r18's layout (run r19) and in run r20 |
-| SIGNOFF PASS with `lock`, `rebuilt`, `record`; `make release` within 6 h | release 1.1 | SIGNOFF PASS, 30 items, `rebuilt` 9 of 9, `record` 17 of 17; 2 h 39 min | `make release`, run r18 |
+| Function, bit-exact against the model | all bench runs | 15 of 15 items pass (11 runs) | `signoff` bench, run r21 |
+| Gate-level runs, synthesized and final netlist | all | 22 of 22 items pass | `signoff` gatesim, run r21 |
+| Decode rate at 8 iterations, 4 lanes | 4,958 cycles | 4,698 cycles, exactly (n + 1) x 522 | `bench_codeword_cycles`, run r21 |
+| Update latency | 11 cycles | 5 cycles | latency script and unit bench, run r21 |
+| Setup, `func` and `shift` | 0 ps | +16.56 ps SS, +130.40 TT, +177.46 FF in `func`; +488.26 SS in `shift` | `signoff` slack, run r21 |
+| Setup at SS, releases 1.1 and 1.2 | +10 ps | +16.56 ps (`dec_ready` to `u_dec_egress/skid0_data[26]`) | `signoff` slack, run r21 |
+| Hold, `func` and `shift`, releases 1.1 and 1.2 | +6.0 ps at SS, TT, FF | +16.62 ps SS, +16.20 TT, +11.91 FF | `signoff` slack, run r21 |
+| Hold in the two-copy trial of the hand-off SDCs | 0 ps at SS and FF | +16.6 ps SS, +11.9 ps FF | `make views`, run r21 |
+| Signal wires under the clock rule (M3 to M7) | 0 | 0; closest 0.037, 0.050, 0.050, 0.082 um on M3 to M6 | clock spacing script, run r21 |
+| Clock-pin slew at TT | 60 ps | 37.0 ps at worst, passes | `signoff` clocks, run r21 |
+| Port registers from the mean arrival | 5% or 30 ps | 37.4 ps, passes (5% is 47.2 ps) | `signoff` clocks, run r21 |
+| Macro clock ahead of its flops | 80 to 120 ps SS, 35 ps FF | 90.1 to 111.7 ps SS, 45.9 to 70.9 ps FF | clock report on r20's final layout of the ECO level (r21's has the same GDS and SPEF sums) |
+| Stage slack, stages 2 and 3 | 0 to 235.75 ps | 104.45 and 58.23 ps (final layout); check-store update 310.95 ps, not bounded | stage-slack script, run r21 |
+| Loads of a flop through buffers | 24 | 23 at most, placed and final | fanout script, run r21 |
+| SLVT share | 35% | 13.0% of 58,249 cells (final) | SLVT script, run r21 |
+| Utilization and outline | 48%, 1.5:1 | 48.1% (IFP-0104), 316.764 x 211.14 um core, die 78,751 um2 | floorplan and floorplan check, run r21 |
+| Cells | about 50,000 | 52,909 at synthesis, 58,249 final (886 from the hold ECO, 53 from the scan-out ECO) | run r21 |
+| Static IR drop | 2% per rail | 1.31% VDD (9.2 mV), 1.23% VSS | `signoff` ir, run r21 |
+| Power | none set | 87.75 mW at TT (57.66 mW macros) | `signoff` power, run r21 |
+| Routing | no overflow, no marker | overflow 0; 0 router markers in every route, no rule lowered; 0 DRC markers beyond stock; LVS passes | `signoff` routing, drc, lvs, run r21 |
+| Scan chains | 16, balanced, flushed | 16 of 580 to 581 flops, pass | scan-shift script, final netlist, run r21 |
+| Four-state reset | no unknown control output | pass (RTL and final netlist) | four-state runs, run r21 |
+| RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage, run r21 |
+| Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff` mutants, run r21 |
+| Output pin slew, SS and FF, `func` and `shift`, release 1.2 | 150 ps | 123.03 ps at worst (`dec_data[21]`); `scan_out` pins 36.1 to 46.2 ps at SS (726.4 ps at `scan_out[15]` in 1.1) | port drive script, run r21 |
+| `scan_out` pin to its driver, release 1.2 | 20 um | 12.56 um at most (318.9 um in 1.1) | port drive script, run r21 |
+| SIGNOFF PASS with `lock`, `rebuilt`, `record`; `make release` within 6 h | releases 1.1 and 1.2 | SIGNOFF PASS at both levels, 30 and 31 items, `rebuilt` 9 of 9 and `record` 17 of 17 at both, `frozen` 7 of 7 at the ECO level; 4 h 48 min | `make release`, run r21 |
 
-Figures come from run r18 (run record "r18: the release run of block
-1.1"): `make release` in a fresh clone of commit `fcb15cc` with an empty
-build folder, except the two rows of release 1.2, which give the script's
-figures on r18's database (run r19) and on the ECO level of 1.2's record
-run r20 (run record "r20: release 1.2's record run"). The macro clock offsets come from the clock report on the
-final layout of r17, the first run of 1.1 (run record "r17: release 1.1's
-first run"), whose GDS and SPEF files have the same SHA-256 as r18's; it
-was not run again on r18's database. Release 1.0 and 1.0.1's figures are in
-their run records (r11, r13, r14): setup +16.4 ps at SS, hold +16.6, +11.3
-and +4.5 ps at SS, TT and FF, 57,623 cells. signoff/pending is empty.
+Figures are those of the ECO level `ldpc_decoder_eco1`, the hand-off of
+release 1.2, from run r21 (run record "r21: the release run of block
+1.2"): `make release` in a fresh clone of commit `e5c8ad9` with an empty
+build folder. The figures of 1.1 in the two port drive rows come from
+the port drive script on r18's database (run r19). The macro clock offsets
+come from the clock report on the ECO level's final layout of r20, the
+record run of 1.2 (run record "r20: release 1.2's record run"), whose GDS
+and SPEF files have the same SHA-256 as r21's; it was not run again on
+r21's database. The base level of r21 gave release 1.1's files and
+figures (run record "r18: the release run of block 1.1"): setup +16.55
+ps at SS, hold +15.18, +15.08 and +12.15 ps at SS, TT and FF, 58,196
+cells. Release 1.0 and 1.0.1's figures are in their run records (r11,
+r13, r14). signoff/pending is empty.
 
 ## Using the repository
 
