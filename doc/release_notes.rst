@@ -98,8 +98,8 @@ at both and ``frozen`` (7 of 7) at the ECO level. Every project script and
 every views check passed, and ``make release`` took 4 h 48 min. Release 1.2
 is signed off on r21.
 
-The commits after ``e5c8ad9`` change documents and run records only. In
-them the interface document corrects the edge timing of the AXI4-Lite
+The commits after ``e5c8ad9`` change documents, run records and the
+testbench. In them the interface document corrects the edge timing of the AXI4-Lite
 slave: each handshake and response comes one ``axi_clk`` edge later than
 the text of 1.1 and of ``e5c8ad9`` gave, in Handshakes and in Resets. The RTL is the frozen
 RTL of every release since 1.0, so the ports behave as before and only
@@ -110,6 +110,11 @@ becomes free, how far ahead a result is read, ``sr_ready`` and the count
 of a frame without ``sr_last``, and ``dec_valid`` after a stall. The
 stage-slack script is named on the final layout only, where ``make
 signoff`` runs it.
+
+The bench's ``axi`` run also holds read responses off for 1 to 3 cycles
+while the master drives an address of the other kind after the address
+handshake, and requires the response and data of the address taken. This
+adds a test; the block is unchanged.
 
 Release 1.1
 -----------

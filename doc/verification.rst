@@ -50,7 +50,9 @@ The sink keeps a queue of expected codewords and compares every beat, data and
 status, with the model's result of the codeword at the head of the queue.
 While ``dec_valid`` is high and ``dec_ready`` low, the sink also checks that
 the beat holds until it is taken.
-The AXI monitor checks that B and R hold while stalled, that no response comes
+While a valid is low the master drives its address as 0, except where a
+test sets another read address (``idle_read_address``), since AXI leaves the
+address free then. The AXI monitor checks that B and R hold while stalled, that no response comes
 without an accepted request and that no handshake output or valid response is
 unknown. The reset monitor counts edges of the domain's clock from e0 (the
 first edge that samples the reset pin low) and requires every handshake output
@@ -166,7 +168,9 @@ The runs are named by their plusargs. ``signoff`` adds ``+period_ns`` to each.
        from 0x14 upward, ignored writes to the read-only registers, CONTROL
        byte strobes (a written 0 reads 1, other bits 0), AW before W, W before
        AW and both together, held AW or W of other and unmapped addresses, B
-       and R back-pressure, a read and a write of CONTROL started together at
+       and R back-pressure, R held off 1 to 3 cycles while the master drives
+       an address of the other kind on ``s_axi_araddr`` (0xFC behind reads of
+       ID, CONTROL's behind reads of 0x14, 0x80 and 0xFC), a read and a write of CONTROL started together at
        five offsets (the read returns the old value if its AR handshake is no
        later than the last write handshake and the new one otherwise, and the
        same cycle must occur at least once), STATUS busy and result-waiting
@@ -374,6 +378,11 @@ handover_limit written as limit 8               ``handover``: 256 mismatches of 
                                                 4,176
 Satisfied flag lost at the last allowed pass    ``handover``: 256 mismatches of codeword 3, status 0x07
                                                 instead of 0x17. Every other run passes
+R response loaded in every cycle but the read's ``axi``: ``read response withdrawn or changed while
+                                                stalled``, then SLVERR from reads of ID and OKAY
+                                                from reads of 0x14, 0x80 and 0xFC held off 1 to 3
+                                                cycles. Without the held-off reads behind another
+                                                address every run passed
 Eight-lane RTL, one write a cycle               ``workload``: ``write early in a pass``
 =============================================== ==========================================================
 
@@ -385,7 +394,10 @@ Gaps
 ----
 
 Verilator simulates two states, so the bench's checks for unknown outputs only
-act in four-state runs (Icarus, and netlist runs from ``signoff``). The 16-bit
+act in four-state runs (Icarus, and netlist runs from ``signoff``). The bench
+judges ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` only while their
+valid is high, because the interface document does not define them while it
+is low. The 16-bit
 wrap of COUNTS and FRAMING is not reached.
 
 The macro access monitor lets a pass end early and does not judge a write into

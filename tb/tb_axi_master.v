@@ -28,6 +28,8 @@ integer errors;
 integer timeout;
 reg     checking;
 reg     ride_reset;
+// what s_axi_araddr carries while s_axi_arvalid is low, which AXI leaves free
+reg [7:0] idle_read_address;
 
 // outcome of the last access, cycles counted from its first drive point
 reg        aborted;
@@ -57,6 +59,7 @@ initial begin
     timeout = 64;
     checking = 1'b0;
     ride_reset = 1'b0;
+    idle_read_address = 8'd0;
     aborted = 1'b0;
 end
 
@@ -109,7 +112,7 @@ task access(input do_write, input [7:0] write_address, input [31:0] data, input 
             s_axi_wdata = s_axi_wvalid ? data : 32'd0;
             s_axi_wstrb = s_axi_wvalid ? strobe : 4'd0;
             s_axi_arvalid = !ar_done && cycle >= ar_start;
-            s_axi_araddr = s_axi_arvalid ? read_address : 8'd0;
+            s_axi_araddr = s_axi_arvalid ? read_address : idle_read_address;
             s_axi_bready = !b_done && b_seen >= b_wait;
             s_axi_rready = !r_done && r_seen >= r_wait;
 
@@ -164,7 +167,7 @@ task access(input do_write, input [7:0] write_address, input [31:0] data, input 
         s_axi_wdata = 32'd0;
         s_axi_wstrb = 4'd0;
         s_axi_arvalid = 1'b0;
-        s_axi_araddr = 8'd0;
+        s_axi_araddr = idle_read_address;
         s_axi_bready = 1'b0;
         s_axi_rready = 1'b0;
     end

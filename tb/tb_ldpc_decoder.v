@@ -858,6 +858,25 @@ task test_axi;
             fail("write and read with both responses held off");
         expect_register(CONTROL_ADDRESS, 32'd11, OKAY);
 
+        // A held read response belongs to the address taken at the AR
+        // handshake, whatever the master drives on s_axi_araddr after it:
+        // reads of ID with an unmapped address behind them, and unmapped reads
+        // with CONTROL's address behind them, each held off 1 to 3 cycles
+        for (offset = 1; offset <= 3; offset = offset + 1) begin
+            u_axi.idle_read_address = 8'hfc;
+            u_axi.access(1'b0, 8'd0, 32'd0, 4'h0, 0, 0, 0, 1'b1, ID_ADDRESS, 0, offset);
+            if (u_axi.aborted || u_axi.rresp !== OKAY || u_axi.rdata !== ID_VALUE)
+                fail($sformatf("read of ID held off %0d cycles with 0xfc behind it: %h response %b",
+                               offset, u_axi.rdata, u_axi.rresp));
+            u_axi.idle_read_address = CONTROL_ADDRESS;
+            address = offset == 1 ? 32'h14 : offset == 2 ? 32'h80 : 32'hfc;
+            u_axi.access(1'b0, 8'd0, 32'd0, 4'h0, 0, 0, 0, 1'b1, address[7:0], 0, offset);
+            if (u_axi.aborted || u_axi.rresp !== SLVERR || u_axi.rdata !== 32'd0)
+                fail($sformatf("read of %h held off %0d cycles with CONTROL behind it: %h response %b",
+                               address[7:0], offset, u_axi.rdata, u_axi.rresp));
+        end
+        u_axi.idle_read_address = 8'd0;
+
         // Read and write of CONTROL together: a read whose address is taken
         // no later than the last handshake of the write returns the old value,
         // one taken a cycle or more later the new value.

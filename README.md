@@ -30,7 +30,15 @@ sums equal those of the record run r20 (run record "r20: release 1.2's
 record run"), and the base level's equal release 1.1's. The ECO added 53
 buffers, routed with 0 markers, and took the `scan_out` pins from up to
 726 ps to at most 46.2 ps of slew at SS. The commits after `e5c8ad9`
-change only documents and run records.
+change documents, run records and the testbench, not the RTL,
+constraints or flow. The bench's `axi` run now also holds read responses
+off while the master drives an address of the other kind (mapped or
+unmapped) after the address handshake, and requires the response of the
+address taken. `make test-rtl` on the commit that added this check
+passed: bench 15 of 15 items, coverage 100% of lines and branches,
+mutants 30 of 30 and 20 of 20, 6.7 s of RTL simulation. Release 1.2's
+gate-level runs used the earlier bench; the new check has not been run
+on a netlist.
 
 | Release | Commit | Release run | Result |
 | --- | --- | --- | --- |
